@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx2_ASAP7_75t_R.v : simulation model of the kit's inverter
+// ============================================================================
+
+module INVx2_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
