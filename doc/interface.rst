@@ -97,14 +97,14 @@ is the one that the rising edge at the end of that cycle samples.
 
 .. table:: Burst events
 
-   ====================== ===========================================================
-   cycle                  event
-   ====================== ===========================================================
-   ``S``                  ``slot_start`` is high
-   ``P = S + LEAD``       the tap carries the first preamble sample as its sample 0
+   ======================= ===========================================================
+   cycle                   event
+   ======================= ===========================================================
+   ``S``                   ``slot_start`` is high
+   ``P = S + LEAD``        the tap carries the first preamble sample as its sample 0
    ``P - 1`` to ``P + 62`` the taps are captured as buffer rows 0 to 63
-   ``P + L``              ``coef_valid`` is high with the burst's coefficients
-   ====================== ===========================================================
+   ``P + L``               ``coef_valid`` is high with the burst's coefficients
+   ======================= ===========================================================
 
 ``LEAD`` is a register (section 5), 4 to 255 cycles. The burst latency ``L``
 is a constant of the implementation for a given number of lanes, and is at
@@ -124,6 +124,9 @@ The capture buffer holds two halves of 64 rows. The first burst after a
 reset of the clk_smp domain is captured into half 0, and each later burst
 into the other half from its predecessor. The idle half keeps the previous
 burst.
+
+A READ_MEM that waits for a burst to end sends its response header at once,
+and its data words follow once the rows have been read after the burst.
 
 3 Estimation
 ============
@@ -275,8 +278,10 @@ Registers are 32 bits wide, in the clk_smp domain, at addresses 0x00 to
    0x14    SCRATCH          R/W    0            free for the host
    ======= ================ ====== ============ ==================================================
 
-The result registers (0x04, 0x07 to 0x13) change in the cycle in which
-``coef_valid`` is high.
+The result registers (0x04, 0x07 to 0x13) change together within ten cycles
+after the cycle in which ``coef_valid`` is high. While a telemetry record is
+being written into the output queue they wait for its end, so a record and the
+registers never disagree.
 
 6 Packets
 =========
@@ -320,7 +325,10 @@ response has ``pkt_out_last`` high.
    0x03   LENGTH       a word count outside the table above
    ====== ============ ===================================================================
 
-Writes are performed in order as the words arrive. A word whose address is
+Writes are performed in order as the words arrive. A WRITE_REG performs its
+first 64 words and a WRITE_MEM its first 128 rows; further words are discarded
+and set status LENGTH. Bits 31:8 of a read's count word are ignored. Where
+several causes apply, LENGTH is reported ahead of ADDRESS. A word whose address is
 out of range or read-only is skipped, and an incomplete last row of a memory
 write is not written; either sets the status, and count gives what was
 written. A read whose range leaves the map, or whose packet is not exactly
@@ -347,7 +355,8 @@ record of nine words on the output stream.
    8    ``{LAST_LATENCY[15:0], DROPPED_RECORDS[7:0], DROPPED_BURSTS[7:0]}``
    ==== ================================================================
 
-Counts in word 8 are the registers' low bytes after this burst. Packets never
+Counts in word 8 are the registers' low bytes at the moment the record
+becomes pending. ``CONTROL`` bit 1 is sampled at that moment too. Packets never
 interleave on the output stream. A record becomes pending at ``coef_valid``,
 and is sent whole as soon as nine words fit in the output queue and no
 response is under way; a pending record goes ahead of responses that have

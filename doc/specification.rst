@@ -1,0 +1,551 @@
+..
+   ============================================================================
+   specification.rst : schedule, memories, clocks and floorplan of the block
+   ============================================================================
+
+=========================
+merbabu-ske specification
+=========================
+
+merbabu-ske measures, for every burst of the coherent receiver, the delay of
+each ADC tributary (XI, XQ, YI, YQ) and the gain and phase imbalance of each
+polarization. It returns delay, interpolation-tap and correction coefficients
+to the receiver front-end within 512 clk_smp cycles of the burst's first
+preamble sample. The block is one flat hard block named ``merbabu_ske`` in
+ASAP7 at 1.125 GHz, with twelve SRAM macros and about 50,000 placed
+instances, and it is placed eight times on the receiver chip. Its ports,
+registers, packets and results are stated in the interface specification.
+Figures marked TBD are not measured yet.
+
+1 Overview
+==========
+
+The data path runs from the north edge southward. The 768-bit tap enters on
+the north edge, is registered under its pins and again halfway through the
+twist that regroups it from sample-interleaved to tributary-major order. The
+capture unit writes one 768-bit row per cycle into six capture macros. Each
+tributary has a sample window loaded from the capture buffer, and a column of
+correlator lanes that multiply its samples by the training references read
+from that tributary's own reference macro. Lane scores go to the argmax and
+refinement unit, which writes the coarse scores into the score macro and
+returns the measured delay of each tributary. The imbalance estimator reads
+the same capture rows for its power and cross terms. The coefficient
+generator converts the delays into tap-table reads and assembles the 313-bit
+coefficient word, and the coefficient register drives it onto the north edge.
+The sequencer times the burst and drives the clock-gate enables. The packet
+interface on the west edge reaches the registers and memories through two
+asynchronous FIFOs.
+
+The main figures of the block are listed below.
+
+.. table:: Main figures
+
+   ============================ ===================================================
+   item                         value
+   ============================ ===================================================
+   clk_smp                      1.125 GHz, period 888.9 ps
+   clk_mgmt                     250 MHz, asynchronous to clk_smp
+   scan_clk                     200 MHz, shift only
+   timing corners               SS 0.63 V 100 C with 5% OCV, hold also at FF
+   modes                        ``func``, ``shift`` (every clock gate on)
+   latency bound                512 cycles from the first preamble sample
+   burst interval               1,024 cycles or more
+   correlator lanes             ``LANES`` = 16, supported from 12 to 24 in steps of 4
+   SRAM macros                  12, single-port, all on clk_smp
+   placed instances             about 50,000
+   starting utilization         52%, outline 2:1 with the long side north
+   signal layers                M1 to M7
+   static IR drop               2% of the supply on each rail
+   ============================ ===================================================
+
+2 Units and clock regions
+=========================
+
+Six units sit behind the ports, and every clk_smp flip-flop and SRAM clock
+pin belongs to one of four gated regions or to the ungated group. The table
+below gives the contents of each region.
+
+.. table:: Clock regions
+
+   ============ ================ ====================================================
+   region       regional gate    contents
+   ============ ================ ====================================================
+   capture      ``u_cg_capture`` ``u_capture``, tap registers, six capture macros
+   bank         ``u_cg_bank``    ``u_bank`` with its sample windows and lanes,
+                                 ``u_imbalance``, four reference macros
+   refinement   ``u_cg_refine``  ``u_refine``, score macro
+   output       ``u_cg_output``  ``u_coefgen``, coefficient register, tap-table macro
+   ungated      none             ``u_sequencer``, ``u_command`` with the registers,
+                                 strobe register, clk_smp side of the FIFOs
+   clk_mgmt     none             the rest of ``u_packet``
+   ============ ================ ====================================================
+
+The imbalance estimator is in the bank region, and the bank and capture gates
+stay open while its reads run. Enable-based local gates are allowed below the regional gates. At least 90%
+of the clk_smp flip-flops must be gated, and the ungated group counts as not
+gated, so it must hold less than 10% of them.
+
+3 Burst schedule
+================
+
+Cycles are counted from ``P``, the cycle whose tap carries the first preamble
+sample (the interface specification, section 2). The coefficients must be
+valid at ``P + L``, with ``L`` at most 512 for every supported ``LANES``.
+
+3.1 Delay search passes
+-----------------------
+
+A lane performs four 6x4-bit multiply-accumulates per cycle, so one candidate
+over the 128 training samples takes 128 / 4 = 32 cycles, which is one pass.
+The largest product magnitude is 32 x 8 = 256, and 128 of them sum to 32,768,
+which is why a score needs 17 bits in two's complement. Each tributary has
+``LANES/4`` lanes and 32 coarse candidates, so the coarse search takes
+``ceil(32 / (LANES/4))`` passes.
+
+During a pass each lane holds one 64-bit reference word (16 values of one
+phase) for four cycles. A reference macro gives one word per cycle, which is
+four words in those four cycles, so a pass can hold at most four distinct
+phases per tributary. Lanes on the same phase at different shifts share one
+word. The candidates of a tributary are therefore assigned phase-major, the
+four shifts of phase 0 first, then the four shifts of phase 4, and so on. A
+pass takes the next ``LANES/4`` candidates in that order and spans at most two
+phases at every supported ``LANES``. Taken shift-major instead, a pass would
+need one phase per lane, which is five or six phases at 20 and 24 lanes.
+
+The six neighbours ``Dc`` ± 1, 2, 3 of a coarse peak have six distinct phases,
+because ``Dc`` is a multiple of 4. Six phases do not fit one pass, so
+refinement takes two passes of three neighbours each at every ``LANES``. Three
+lanes per tributary, the smallest number supported, are enough for each pass.
+
+The pass counts follow in the table below.
+
+.. table:: Passes by number of lanes
+
+   ===== =================== ============= ===================== =================
+   LANES lanes per tributary coarse passes phases per pass (max) refinement passes
+   ===== =================== ============= ===================== =================
+   12    3                   11            2                     2
+   16    4                   8             1                     2
+   20    5                   7             2                     2
+   24    6                   6             2                     2
+   ===== =================== ============= ===================== =================
+
+3.2 Cycle budget
+----------------
+
+The budget below is the planning estimate of ``L``, counted from ``P``. The
+argmax compares each pass's scores as they leave the lanes, and the score
+macro is written beside it, off the critical path. The four tap-table reads
+run in parallel with the phase interpolation. The implemented counts at
+``LANES`` = 16 are given in section 3.3.
+
+.. table:: Estimated cycle budget
+
+   ========================================== ======== ======== ======== ========
+   step                                       12 lanes 16 lanes 20 lanes 24 lanes
+   ========================================== ======== ======== ======== ========
+   input pipeline and first window rows       8        8        8        8
+   coarse passes, 32 cycles each              352      256      224      192
+   lane drain and argmax                      6        6        6        6
+   refinement, 2 x 32 cycles, drain and walk  73       73       73       73
+   phase interpolation and tap-table reads    12       12       12       12
+   coefficient register                       1        1        1        1
+   wait for the imbalance reads               0        0        0        about 11
+   ``L``                                      452      356      324      about 303
+   margin to 512                              60       156      188      about 209
+   ========================================== ======== ======== ======== ========
+
+The training window with its shifts of -2 to +1 samples covers samples 30 to
+160, which are capture rows 0 to 5, so the search can start a few cycles after
+``P``. The imbalance estimator reads eight samples per tributary per cycle,
+which is 2,048 / 8 = 256 cycles for a burst, and its reads end near cycle
+290. At 24 lanes the phase step is ready at cycle 279 and waits for them.
+
+A burst occupies the block from ``S`` to ``P + L``, at most 255 + 512 = 767
+cycles after ``S``. That is shorter than the burst interval of 1,024 cycles,
+so one burst is processed at a time, and at least 256 idle cycles remain
+between bursts for memory accesses by packet.
+
+The workload run of the testbench offers ``N`` bursts with ``slot_start``
+every 1,024 cycles and prints ``FIGURE cycles_per_burst`` as ``N`` x 1,024
+divided by the coefficient sets delivered between the first ``slot_start``
+and 1,024 cycles after the last. The figure is 1,024 when no burst is
+dropped, and memory loading before the first burst lies outside the window.
+Every run that sends a burst prints ``FIGURE coef_latency_cycles`` as the
+largest ``L`` of the run.
+
+3.3 Implemented schedule
+------------------------
+
+The schedule below is that of the RTL at ``LANES`` = 16, and its last row is
+the burst latency ``L`` of the interface specification, section 2. The
+capture window is fixed by the interface. The other entries are TBD until
+the RTL schedule is final.
+
+.. table:: Implemented schedule, LANES = 16
+
+   ========================================== =========== ======
+   step                                       first cycle cycles
+   ========================================== =========== ======
+   capture of rows 0 to 63                    P - 1       64
+   input pipeline and first window rows       TBD         TBD
+   coarse passes                              TBD         TBD
+   lane drain and argmax                      TBD         TBD
+   refinement passes, drain and walk          TBD         TBD
+   imbalance reads                            TBD         TBD
+   phase interpolation and tap-table reads    TBD         TBD
+   coefficient register                       TBD         TBD
+   ``coef_valid`` high, ``L``                 TBD
+   ========================================== =========== ======
+
+4 Memories
+==========
+
+The twelve macros are the ASAP7 platform's fake SRAMs, listed below. All are
+single-port and clocked by clk_smp on the tree of their region.
+
+.. table:: SRAM macros
+
+   ============ ================= ===== ============ ============== ==========
+   use          macro             count words x bits size (um)      region
+   ============ ================= ===== ============ ============== ==========
+   capture      fakeram7_64x256   6     64 x 256     33.25 x 46.80  capture
+   references   fakeram_256x64    4     256 x 64     16.72 x 42.00  bank
+   scores       fakeram7_128x64   1     128 x 64     16.72 x 21.60  refinement
+   tap table    fakeram7_128x64   1     128 x 64     16.72 x 21.60  output
+   ============ ================= ===== ============ ============== ==========
+
+Read data appears 218 ps after the clock, and inputs need 50 ps of setup and
+hold at every corner. The macros have only a typical timing view, so sign-off
+derates them by 10% (240 ps read), and every figure on a macro path is an
+estimate. Every macro output is registered next to the macro. A memory access
+by packet is performed only between bursts (the interface specification,
+section 7), and while it is pending it holds the gate of the macro's region
+open (section 5.3).
+
+4.1 Capture buffer
+------------------
+
+A capture row is one tap cycle of 768 bits, stored tributary-major, so row
+bit ``192t + 6s + b`` holds bit ``b`` of sample ``s`` of tributary ``t``. The
+row is cut into three slices of 256 bits, and slice ``k`` is stored in macro
+pair ``k``. The slices carry the tributary bits below.
+
+.. table:: Capture slices
+
+   ===== ============ ==================================== =============
+   slice row bits     tributary bits                       pair
+   ===== ============ ==================================== =============
+   0     ``255:0``    XI 191 to 0, XQ 63 to 0              0, west
+   1     ``511:256``  XQ 191 to 64, YI 127 to 0            1, centre
+   2     ``767:512``  YI 191 to 128, YQ 191 to 0           2, east
+   ===== ============ ==================================== =============
+
+Even rows go to set A and odd rows to set B, so each macro is written at most
+every other cycle. While capture runs, a row can be read only in the cycles
+in which its own set is not written, and reads are scheduled by that parity
+through a small row buffer. The macro address is ``{half, row/2}``, so the
+ping and pong halves are the lower and upper 32 words. The capacity is
+6 x 64 x 256 = 98,304 bits, which is 2 halves x 64 rows x 768 bits. The idle
+half keeps the previous burst. Capture starts one row before the row that
+holds the first preamble sample, so that the samples needed by negative
+shifts are present.
+
+4.2 Reference tables
+--------------------
+
+Each tributary has one reference macro holding its training window at 32
+phases. That is 32 phases x 128 samples x 4 bits = 16,384 bits, or 256
+words of 64 bits. The address is ``{phase, sample/16}``, ``8f + n/16``,
+and the bit layout of a word is given in the interface specification,
+section 4.1. During a pass each reference macro is read once per cycle, so
+4 x 64 = 256 bits per cycle fan out to the lanes. Each word goes only to its
+own tributary's column.
+
+4.3 Scores and tap table
+------------------------
+
+The score macro holds one 17-bit coarse score per word, at address
+``{tributary, candidate}``, ``32t + 4(f/4) + (i+2)``. That is 4 x 32 = 128
+words, and the candidate order is the phase-major order of section 3.1. The
+tap-table macro holds at address ``{tributary, phase}``, ``32t + g``, the
+seven 9-bit taps of one tributary and phase in bits ``62:0``. Bit 63 is
+stored but not used. Four tap-table reads, one per tributary, follow the
+refinement.
+
+5 Clocks
+========
+
+5.1 Tree
+--------
+
+clk_smp enters at the middle of the north edge. The scan multiplexer
+(``ske_clock_mux``) and the root buffer sit at the pin. The root drops through
+the channel of capture pair 1, which lies under the pin, to a trunk of placed
+buffers that runs along the long axis at the boundary between the capture row
+and the bank band. The trunk has one tap near the centroid of each region.
+Each regional gate is placed at its tap, with its own subtree below. The
+ungated group has its own tap behind a delay matched to a regional gate, and
+its own subtree. After tree synthesis the region depths, the ungated group's
+included, are equalized by delay at the gate inputs, so that every sink sees
+the same insertion.
+
+The SRAM clock pins hang on their region's register tree, about 30 ps ahead
+of the registers that drive them. That absorbs most of the macros' 50 ps of
+hold without chains of hold buffers, and stays within the skew target.
+
+clk_mgmt enters at the west edge with its own scan multiplexer and a small
+tree over ``u_packet`` and the clk_mgmt side of the FIFOs. In the shift mode
+``test_mode`` selects scan_clk at both roots, and ``scan_en`` drives the test
+enable of every clock gate, so every gate is on.
+
+5.2 Insertion and skew
+----------------------
+
+The clk_smp insertion budget at the slow corner with 5% derate is given
+below. It applies to every flip-flop and SRAM clock pin.
+
+.. table:: clk_smp insertion budget
+
+   ================================================ =========== ==========
+   segment                                          target (ps) limit (ps)
+   ================================================ =========== ==========
+   pin, scan multiplexer, root buffer               50
+   trunk to the farthest tap                        80
+   regional gate                                    40
+   region subtree to flip-flops and SRAM clock pins 130
+   insertion                                        300         350
+   skew over every sink                             60          80
+   ================================================ =========== ==========
+
+The insertion target is 50 + 80 + 40 + 130 = 300 ps, which leaves 50 ps to
+the limit of 350 ps that matches the front-end. The skew target leaves 20 ps
+to the limit, and the 30 ps advance of the SRAM clock pins lies inside it.
+The clock of every register on a port path (tap, strobe and coefficient
+registers) must arrive within 5% of the period, 44 ps, of the mean clk_smp
+arrival, so these registers are balanced to the mean. The port budgets are counted from that
+mean arrival. The measured insertion and skew per region are given in the
+integration notes, section 3.
+
+5.3 Regional gate enables
+-------------------------
+
+A regional gate sees the clock early by the depth of its region, the gate and
+the subtree, 40 + 130 = 170 ps. Its enable is launched by a sequencer register
+clocked at full insertion. The enable path then has the budget below.
+
+.. table:: Enable budget of a regional gate
+
+   ==================================================== =========
+   item                                                 time (ps)
+   ==================================================== =========
+   clk_smp period                                       889
+   gate clock early by the region depth                 -170
+   setup uncertainty                                    -25
+   clock to output of the enable register               -50
+   setup of the gate latch                              -30
+   left for the enable logic                            614
+   ==================================================== =========
+
+With the 5% derate that is about 585 ps of nominal delay. Each enable is an OR
+of registered terms (the unit's busy state, a pending memory access of the
+region's macros, and the domain's synchronized reset) through at most four
+gate levels. The registers that drive an enable are placed beside its gate.
+The bank gate opens on the cycle after the sequencer registers search-start.
+
+6 Resets
+========
+
+What each reset does is stated in the interface specification, section 8.
+Each of ``rst_smp_n`` and ``rst_mgmt_n`` is brought into both domains by a
+two-stage synchronizer (``ske_sync``) that carries assertion and release
+alike. These four synchronizers are the only flip-flops left off the scan
+chains, and no flip-flop has an asynchronous reset. Flip-flops with a reset
+have a synchronous one, and every gate enable, regional or local, includes its
+domain's synchronized reset, so a reset reaches flip-flops whose gate was
+closed. A reset of either domain clears both halves of both FIFOs.
+
+Each FIFO side clears its pointers in its own clock domain, and the cleared
+pointers must then pass the other side's pointer synchronizers before either
+side is released. A reset must be held until every step below has completed.
+The longest case starts in clk_mgmt, and the steps are added as if in series,
+which bounds the cases in which they overlap. Each pointer crossing is given
+one edge beyond its two stages for a first stage that resolves late.
+
+.. table:: Minimum reset length
+
+   ======================================================== ======== ========= =========
+   step                                                     clock    count     time (ns)
+   ======================================================== ======== ========= =========
+   reset synchronizer, two stages                           clk_mgmt 2 periods 8.0
+   clk_mgmt FIFO pointers cleared                           clk_mgmt 1 period  4.0
+   cleared pointers into clk_smp                            clk_smp  3 cycles  2.7
+   cleared pointers into clk_mgmt                           clk_mgmt 3 periods 12.0
+   gate enable register and gate latch                      clk_smp  2 cycles  1.8
+   sum                                                                         28.5
+   minimum length, rounded up to whole clk_mgmt periods     clk_mgmt 8 periods 32.0
+   ======================================================== ======== ========= =========
+
+The minimum of 32 ns is 36 clk_smp cycles, and it holds with both clocks
+running.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is 2:1 with the long side north, sized so that cells and macros
+fill 52% of the core at the floorplan. The cell area counts every flip-flop at
+the size of its scan equivalent, because the scan swap comes after the
+floorplan. The macro area is
+
+.. code-block:: text
+
+   6 x 33.25 x 46.80 = 9,336.6 um²     capture
+   4 x 16.72 x 42.00 = 2,809.0 um²     references
+   2 x 16.72 x 21.60 =   722.3 um²     scores, tap table
+   total             = 12,868  um²
+
+The core area is ``(12,868 + cell area) / 0.52``, its width is
+``sqrt(2 x core area)`` and its height half of that. With the planning
+estimate of 7,000 um² of cells, the core is 38,208 um², about 276 x 138 um.
+
+The capture row spans the core width with the six macros, 6 x 33.25 =
+199.5 um, and three channels, so the channel width is
+
+.. code-block:: text
+
+   channel = (core width - 199.5 um - halos) / 3  >= 16 um
+
+At 276 um the channels have 25.5 um each before halos, so the six pin-edge
+halos together may take up to 276 - 199.5 - 48 = 28.5 um. The floorplan check
+fails if the channel width falls below 16 um. Vertically, the input band of
+about 14 um and the capture row of 46.80 um leave about 77 um of the planned
+138 um for the bank band, in which the reference macros take 42.00 um at the
+south edge.
+
+The outline is recomputed from the netlist of the first synthesis and frozen
+as a goal on die area at RTL freeze. The values below are TBD from that
+synthesis.
+
+.. table:: Outline from the first synthesis
+
+   ======================================= =====
+   item                                    value
+   ======================================= =====
+   cell area, scan flip-flops counted      TBD
+   core area                               TBD
+   core width x height                     TBD
+   capture channel width                   TBD
+   die outline                             TBD
+   ======================================= =====
+
+7.2 Placement by data flow
+--------------------------
+
+The layout follows the data from the north edge southward.
+
+- The north edge carries the tap pins in their interface order, ``clk_smp``
+  at the middle, and the coefficient pins at the east end, 1,083 pins in all.
+  The packet, reset and clk_mgmt pins are on the west edge and the test pins
+  on the south edge.
+- The input band, about 14 um along the north edge, holds the tap registers
+  under their pins and a second register stage halfway through the 768-bit
+  twist. The twist is routed on M6 and M7 over the capture macros.
+- The capture row holds three facing pairs, slice 0 to the west. In each pair
+  the set A macro is flipped so that its pins face east, and the set B macro
+  is unflipped with its pins facing west. The channel between them holds the
+  slice's write and read registers. Nothing else is placed beside the capture
+  row.
+- The bank band holds the tributary columns XI, XQ, YI, YQ from west to east,
+  each under the capture slices that carry it. A column holds its sample
+  window and lanes, with its reference macro at the south edge and its pins
+  toward the lanes. The imbalance estimator of each polarization sits between
+  its two columns.
+- The score macro and ``u_refine`` sit at the centre of the bank band.
+  ``u_coefgen`` and the tap-table macro sit in the bank band below pair 2.
+  The coefficient register sits in the input band under the coefficient
+  pins.
+- ``u_packet``, the FIFOs and the clk_mgmt tree sit at the west edge under
+  the packet pins. The sequencer sits at the centre beside the regional gates
+  that it enables.
+
+Macros are on the manufacturing grid and flush with the core edge where they
+meet it. Halos keep standard cells off their pin edges, and placement
+blockages keep the channels free of unrelated logic where the congestion map
+asks for them. Signals route on M1 to M7.
+
+8 Power grid
+============
+
+The grid is built from the layers below. The strap pitches and widths are set
+from the first IR run and are TBD.
+
+.. table:: Power grid
+
+   ============ ============================================= ================
+   layers       use                                           pitch and width
+   ============ ============================================= ================
+   M1, M2       followpin rails of the rows                   row pitch
+   M5, M6       straps across the core and over the macros    TBD
+   M7, M8, M9   upper mesh                                    TBD
+   M9           block supply pins, the mesh straps            as the mesh
+   ============ ============================================= ================
+
+The macro supply pins are on M4 and are reached by the M5 and M6 straps.
+Static drop must stay within 2% of the supply on each rail, 14 mV at 0.70 V.
+The macros add 6 x 3.0 + 4 x 2.0 + 2 x 1.0 = 28 mW to the power simulated
+from the workload, and the total is near 60 mW. That is about 86 mA at
+0.70 V, or about 0.16 ohm of lumped resistance per rail, and about
+1.5 W/mm² over the block, so the strap pitch and width are set from the
+first IR run rather than taken from the platform. The IR run feeds the rails
+only where the chip grid lands on the M9 straps, taken as a 50 um grid, so
+the figure includes the spreading in the block's own upper mesh. The chip's own drop to those points adds to the
+block's 2%, and the chip budget must leave room for it.
+
+9 Test
+======
+
+Every flip-flop but the four reset synchronizers is a scan flip-flop. The
+scan swap is made on the database after the floorplan, and the chains are
+stitched by location after the first global placement into 16 chains of
+about equal length. No chain mixes the clk_smp and clk_mgmt trees, so no
+lock-up latch is needed, and the chains are divided between the trees in
+proportion to their flip-flop counts. No chain ends on a synchronizer's
+first stage. At the estimate of about 11,000 flip-flops at 16 lanes, a chain
+holds about 690 flip-flops, and one load takes about 3.4 us at 200 MHz.
+
+In the shift mode ``test_mode`` and ``scan_en`` are high by case analysis,
+every clock gate is on, both trees run from scan_clk, and only scan_clk is
+timed. ``scan_out`` is low while ``test_mode`` is low. A scan shift
+simulation flushes every chain.
+
+10 Size
+=======
+
+``LANES`` is a parameter of the top, from 12 to 24 in steps of 4. It is set
+to come nearest 50,000 placed standard cells (without fill, taps or decaps),
+judged from the first placed database with its clock tree rather than from
+synthesis alone. The first estimate at 16 lanes is about 11,000 flip-flops
+and 38,000 logic cells before repair and clock tree, the nine lags of the
+imbalance estimator included. Placement adds repair buffers, the clock tree,
+hold buffers on the roughly 2,000 SRAM inputs and on scan paths. The early
+SRAM clock pins of section 5.1 keep the hold buffers few. The locked cell
+limit of 100,000 is a ceiling at twice the planned size, and the placed count
+is measured by the project's own script.
+
+The size at the implemented ``LANES`` is given below, TBD until the first
+placed database with its clock tree.
+
+.. table:: Size at LANES = 16
+
+   ============================================= ========
+   item                                          value
+   ============================================= ========
+   flip-flops after synthesis                    TBD
+   standard cells after synthesis                TBD
+   placed instances after the clock tree         TBD
+   target                                        50,000
+   locked cell ceiling                           100,000
+   ============================================= ========
