@@ -237,8 +237,10 @@ of row ``8*f + n/16`` of memory ``t``.
 4.2 Tap table
 -------------
 
-Tap ``k`` (0 to 6) is bits ``9k+8`` to ``9k`` of a row; bit 63 is stored but
-not used. The taps are passed to ``coef_taps`` as stored.
+Tap ``k`` (0 to 6) is bits ``9k+8`` to ``9k`` of a row. Bit 63 is stored but
+not used. The taps are passed to ``coef_taps`` as stored, so their scale and
+centre are the front-end's convention. The bench vectors use unity as 128 and
+tap 3 as the centre tap.
 
 4.3 Scores and capture buffer
 -----------------------------
@@ -347,7 +349,7 @@ record of nine words on the output stream.
    ==== ================================================================
    word content
    ==== ================================================================
-   0    ``{0xC0, BURST_COUNT[7:0], 0x00, 0x08}``
+   0    ``{0xC0, BURST_COUNT[7:0], 0x00, 0x08}``, the count including this burst
    1    ``D_t[7:0]`` in bits ``8t+7`` to ``8t``
    2-5  reported score of tributary 0 to 3, sign-extended
    6    gain X in [27:16], phase X in [11:0]
