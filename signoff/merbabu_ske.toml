@@ -1,0 +1,52 @@
+# ==============================================================================
+# merbabu_ske.toml : sign-off configuration of the merbabu_ske block
+# ==============================================================================
+
+include  = "signoff/merbabu_ske.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/merbabu_ske.v"
+def   = "build/final/merbabu_ske.def"
+gds   = "build/final/merbabu_ske.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/merbabu_ske_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/merbabu_ske_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit ships no behavioural model for two of the macros, and one whose
+# writes OR into the old word, so all three use the project's models.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
