@@ -1,0 +1,126 @@
+# ==============================================================================
+# Makefile : merbabu_ske from RTL to the placed database
+# ==============================================================================
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+SETTINGS    := flow/config.mk tools/tools.mk Makefile
+
+SYNTH_DIR     := build/synth
+FLOORPLAN_DIR := build/floorplan
+PLACE_DIR     := build/place
+CHECK_DIR     := build/checks
+
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export FLOORPLAN_DB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+
+.PHONY: synth floorplan place ci-flow test model-check layout-check clean FORCE
+
+synth:     $(SYNTH_DIR)/done
+floorplan: $(FLOORPLAN_DIR)/done
+place:     $(PLACE_DIR)/done
+ci-flow:   $(CHECK_DIR)/done
+
+# ------------------------------------------------------------------------------
+# Model and bench
+# ------------------------------------------------------------------------------
+
+# The cases are regenerated and must equal the committed ones; the check mode
+# then applies each burst's coefficients and confirms that they remove its skew.
+model-check:
+	python3 model/ske_cases.py
+	git diff --exit-code --stat -- tests/cases
+	python3 model/ske_cases.py --check
+
+test: | build
+	$(call simulate_bench,build/bench)
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+
+layout-check: $(PLACE_DIR)/done
+	SKE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def openroad -exit -no_init scripts/layout_check.tcl \
+	    | tee build/checks/layout_check.log
+	SKE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
+	    | tee build/checks/design_figures.log
+
+# ------------------------------------------------------------------------------
+# Build folder and input stamps
+# ------------------------------------------------------------------------------
+
+# A working copy may link build to a cache folder by hand; a clean checkout
+# gets a plain folder.
+build:
+	mkdir -p build
+
+# A stamp holds the hash of a stage's input files and settings. It is rewritten
+# only when that hash changes, so a stage reruns for new content, never for a
+# new file date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A failed stage shows the end of its log.
+failed = { tail -n 40 $(1); exit 1; }
+
+STAGE_SETTINGS = $(foreach name,DESIGN_NAME LANES NUM_CORES RTL_FILES,$(name)=$($(name)))
+
+$(SYNTH_DIR)/inputs.sha: FORCE | build
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SETTINGS),$(STAGE_SETTINGS))
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done FORCE | build
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(SETTINGS) flow/setup.tcl \
+	    flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl,$(STAGE_SETTINGS))
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/done FORCE | build
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(SETTINGS) flow/setup.tcl \
+	    flow/place.tcl flow/scan_stitch.tcl,$(STAGE_SETTINGS))
+
+$(CHECK_DIR)/inputs.sha: $(PLACE_DIR)/done FORCE | build
+	$(call stamp,$(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC_FILES) $(SETTINGS) \
+	    flow/setup.tcl flow/checks.tcl,$(STAGE_SETTINGS))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
+	rm -f $@
+	$(call synthesize,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || $(call failed,$(SYNTH_DIR)/synth.log)
+	touch $@
+
+$(FLOORPLAN_DIR)/done: $(FLOORPLAN_DIR)/inputs.sha
+	rm -f $@
+	RESULT_DIR=$(FLOORPLAN_DIR) $(call lay_out,flow/floorplan.tcl) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	    || $(call failed,$(FLOORPLAN_DIR)/floorplan.log)
+	touch $@
+
+$(PLACE_DIR)/done: $(PLACE_DIR)/inputs.sha
+	rm -f $@
+	RESULT_DIR=$(PLACE_DIR) $(call lay_out,flow/place.tcl) > $(PLACE_DIR)/place.log 2>&1 \
+	    || $(call failed,$(PLACE_DIR)/place.log)
+	touch $@
+
+# Both modes' constraints are checked on the placed database.
+$(CHECK_DIR)/done: $(CHECK_DIR)/inputs.sha
+	rm -f $@
+	for mode in func shift; do \
+	    CHECK_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb CHECK_MODE=$$mode \
+	        $(call lay_out,flow/checks.tcl) > $(CHECK_DIR)/$$mode.log 2>&1 \
+	        || $(call failed,$(CHECK_DIR)/$$mode.log); \
+	done
+	touch $@
+
+clean:
+	rm -rf build/synth build/floorplan build/place build/checks build/bench
+
+FORCE:

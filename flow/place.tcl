@@ -1,0 +1,112 @@
+# ==============================================================================
+# place.tcl : global placement, scan chains and placement repair
+# ==============================================================================
+
+source flow/setup.tcl
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc constraints/merbabu_ske_func.sdc
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Clock wires are estimated on M5, where the tree will run, in place of the
+# platform's far more resistive average.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+repair_design
+
+# A few weak drivers of wires that fan a sample window out to its lanes are
+# within their slew limits but miss setup. They are sized here rather than
+# left for the tree step.
+repair_timing -setup
+
+detailed_placement
+
+# Legalizing moves some of the new buffers into crowded channels, which can
+# undo their repair. A second pass on the legal placement mends those paths.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing at the slow corner
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report $::env(RESULT_DIR)/timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+report_checks -corner slow -path_delay max -group_path_count 1000 -slack_max 0 -format end \
+    -digits 1 >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+# ------------------------------------------------------------------------------
+# Placed cells
+# ------------------------------------------------------------------------------
+
+# Standard cells exclude taps and endcaps. Utilization counts cells, taps and
+# macros over the core.
+set core_area [expr {[[$block getCoreArea] area] / double([$block getDbUnitsPerMicron])**2}]
+set count [dict create cells 0 taps 0 macros 0 R 0 L 0 SL 0]
+set area  [dict create cells 0.0 taps 0.0 macros 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size   [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set kind taps
+    } else {
+        set kind cells
+        regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt
+        dict incr count $vt
+    }
+    dict incr count $kind
+    dict set area $kind [expr {[dict get $area $kind] + $size}]
+}
+
+set summary [open $::env(RESULT_DIR)/summary.rpt w]
+puts $summary [format "placed standard cells  %7d  %9.1f um2" [dict get $count cells] [dict get $area cells]]
+puts $summary [format "taps and endcaps       %7d  %9.1f um2" [dict get $count taps] [dict get $area taps]]
+puts $summary [format "macros                 %7d  %9.1f um2" [dict get $count macros] [dict get $area macros]]
+puts $summary [format "core                            %9.1f um2" $core_area]
+puts $summary [format "utilization            %7.1f %%" \
+    [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]]
+foreach vt {R L SL} {
+    puts $summary [format "cells of Vt %-3s        %7d  %5.1f %%" $vt [dict get $count $vt] \
+        [expr {100.0 * [dict get $count $vt] / [dict get $count cells]}]]
+}
+close $summary
+
+write_db      $::env(RESULT_DIR)/$::env(DESIGN_NAME).odb
+write_def     $::env(RESULT_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(RESULT_DIR)/$::env(DESIGN_NAME).v
