@@ -177,26 +177,42 @@ largest ``L`` of the run.
 3.3 Implemented schedule
 ------------------------
 
-The schedule below is that of the RTL at ``LANES`` = 16, and its last row is
-the burst latency ``L`` of the interface specification, section 2. The
-capture window is fixed by the interface. The other entries are TBD until
-the RTL schedule is final.
+The schedule below is that of the RTL at ``LANES`` = 16, counted in cycles
+from ``P``. Its last row is the burst latency ``L`` of the interface
+specification, section 2.
 
 .. table:: Implemented schedule, LANES = 16
 
    ========================================== =========== ======
    step                                       first cycle cycles
    ========================================== =========== ======
-   capture of rows 0 to 63                    P - 1       64
-   input pipeline and first window rows       TBD         TBD
-   coarse passes                              TBD         TBD
-   lane drain and argmax                      TBD         TBD
-   refinement passes, drain and walk          TBD         TBD
-   imbalance reads                            TBD         TBD
-   phase interpolation and tap-table reads    TBD         TBD
-   coefficient register                       TBD         TBD
-   ``coef_valid`` high, ``L``                 TBD
+   capture of rows 0 to 63 at the pins        P - 1       64
+   sample windows load rows 0 to 5            P + 1       6
+   imbalance row reads                        P + 2       266
+   coarse passes, four slots one cycle apart  P + 3       259
+   lane drain and coarse argmax               P + 262     5
+   refinement passes, drain and walk          P + 268     76
+   phase interpolation and division           P + 344     18
+   tap-table reads and coefficient register   P + 362     6
+   ``coef_valid`` high, ``L``                 P + 368
    ========================================== =========== ======
+
+Lane ``l`` of a tributary runs in slot ``l mod 4``, and slot ``p`` runs ``p``
+cycles behind slot 0, so that each reference macro delivers one word a cycle
+to one slot at a time. A refinement pass may start on any four-cycle boundary,
+so the refinement begins 12 cycles after the last coarse pass. The same steps
+at the other lane counts are listed below.
+
+.. table:: Implemented latency by lane count
+
+   ====================== ===== ===== ===== =====
+   ``LANES``              12    16    20    24
+   ====================== ===== ===== ===== =====
+   coarse passes          11    8     7     6
+   coarse peak registered 362   266   234   202
+   final delays           440   343   311   279
+   ``L``                  465   368   336   304
+   ====================== ===== ===== ===== =====
 
 4 Memories
 ==========
