@@ -124,3 +124,9 @@ clean:
 	rm -rf build/synth build/floorplan build/place build/checks build/bench
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Back end
+# ------------------------------------------------------------------------------
+
+include flow/backend.mk

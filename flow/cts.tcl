@@ -9,11 +9,13 @@ read_db $::env(PLACE_DB)
 set sdc constraints/$::env(DESIGN_NAME)_func.sdc
 read_sdc $sdc
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+# Clock nets above the leaves are routed on M5 to M7, whose resistance is about
+# half that of the lower layers, so the trunk and the upper tree levels are
+# estimated there too.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -82,7 +84,7 @@ proc centroid {iterms} {
 
 # Late arrival of a rising clock edge at a pin, in ps, at one corner.
 proc arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin] ($corner)"
     }
@@ -98,11 +100,82 @@ proc mean_arrival {pins corner} {
 }
 
 # ------------------------------------------------------------------------------
+# Macro pins on the M4 tracks
+# ------------------------------------------------------------------------------
+
+# The router reaches a macro's M4 pins only where an M4 track runs through
+# their centres. A macro whose pins miss the tracks (the turned reference
+# macros, whose height is no multiple of the track pitch) is raised by the
+# few nanometres that put them on, which keeps it on its supply straps.
+set m4_grid  [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_start [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_start}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+            continue
+        }
+        set box    [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set offset [expr {($m4_start - $centre) % $m4_pitch}]
+        if {$offset > $m4_pitch / 2} {
+            set offset [expr {$offset - $m4_pitch}]
+        }
+        dict incr offsets $offset
+    }
+    if {[dict size $offsets] != 1} {
+        error "pins of [$inst getName] need [dict size $offsets] different moves onto the M4 tracks"
+    }
+    set offset [lindex [dict keys $offsets] 0]
+    if {$offset != 0} {
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + $offset}]
+        $inst setPlacementStatus $status
+        puts [format "Macro %s raised by %.3f um onto the M4 tracks" \
+            [clean_name [$inst getName]] [microns $offset]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Clock structure
 # ------------------------------------------------------------------------------
 
 set root_mux [find_instance u_clkmux_smp.* AO22*]
 set mgmt_mux [find_instance u_clkmux_mgmt.* AO22*]
+
+# Buffers that placement repair put on the clock nets come out, so that the
+# trunk and the tree builder see every sink.
+proc clock_buffers {net} {
+    set found {}
+    foreach iterm [input_pins $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend found $inst
+            set found [concat $found [clock_buffers [output_net $inst]]]
+        }
+    }
+    return $found
+}
+set placed_buffers {}
+foreach inst [concat [list $root_mux $mgmt_mux] [lmap region {capture bank refine output} {
+        find_instance u_cg_$region.* ICG*}]] {
+    set placed_buffers [concat $placed_buffers [clock_buffers [output_net $inst]]]
+}
+if {[llength $placed_buffers]} {
+    puts "Removing [llength $placed_buffers] buffers from the clock nets"
+    remove_buffers [lmap inst $placed_buffers {$inst getName}]
+}
+
 set root_net [output_net $root_mux]
 
 set regions {capture bank refine output}
@@ -112,6 +185,21 @@ foreach region $regions {
     if {[[$gate($region) findITerm CLK] getNet] ne $root_net} {
         error "u_cg_$region is not clocked from [$root_net getName]"
     }
+}
+
+# A unit's own gate on the root net is treated as one more region, named
+# after its unit, with its own tap.
+foreach iterm [input_pins $root_net] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] ||
+        $inst in [lmap region $regions {set gate($region)}]} {
+        continue
+    }
+    set region [string range [lindex [split [clean_name [$inst getName]] .] 0] 2 end]
+    lappend regions $region
+    set gate($region) $inst
+    set gate_net($region) [output_net $inst]
+    puts "Gate [clean_name [$inst getName]] on the root becomes region $region"
 }
 
 # SRAM clock pins come off the nets before the tree, so that the tree builder
@@ -126,7 +214,7 @@ foreach region $regions {
 }
 puts "SRAM clock pins: [llength $srams]"
 
-# Ungated group: every register on the root net beside the four gates
+# Ungated group: every register on the root net beside the gates
 set ungated {}
 foreach iterm [input_pins $root_net] {
     if {[$iterm getInst] ni [lmap region $regions {set gate($region)}]} {
@@ -169,7 +257,7 @@ set top_y [microns [$core yMax]]
 
 # Scan multiplexer and root buffer at the pin
 place_inst -name [$root_mux getName] -location [list $pin_x [expr {$top_y - 1.5}]]
-set root_buffer [insert_buffer -buffer_cell $::env(TRUNK_BUF) \
+set root_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
     -load_pins [sta_pins [input_pins $root_net]] \
     -location [list $pin_x [expr {$top_y - 3.0}]] \
     -buffer_name clk_smp_root -net_name clk_smp_root]
@@ -190,13 +278,12 @@ set ungated_net [output_net [$block findInst [get_full_name $ungated_buffer]]]
 
 # Centre trunk buffer under the pin. Taps beyond its reach hang on a trunk
 # buffer of their side, placed at the mean of those taps.
-set centre_buffer [insert_buffer -buffer_cell $::env(TRUNK_BUF) \
+set centre_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
     -load_pins [sta_pins [input_pins $trunk_net]] \
     -location [list $pin_x $trunk_y] \
     -buffer_name clk_smp_trunk_centre -net_name clk_smp_trunk]
-set centre_net [output_net [$block findInst [get_full_name $centre_buffer]]]
 
-set reach $::env(TRUNK_REACH)
+set reach 30.0
 foreach side {west east} {
     set side_pins($side) {}
     set side_taps($side) {}
@@ -223,7 +310,7 @@ foreach region [concat $regions ungated] {
 foreach side {west east} {
     if {[llength $side_pins($side)]} {
         set x [expr {[tcl::mathop::+ {*}$side_taps($side)] / [llength $side_taps($side)]}]
-        insert_buffer -buffer_cell $::env(TRUNK_BUF) -load_pins $side_pins($side) \
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $side_pins($side) \
             -location [list $x $trunk_y] \
             -buffer_name clk_smp_trunk_$side -net_name clk_smp_trunk_$side
     }
@@ -238,8 +325,26 @@ detailed_placement
 # The trunk is built above by hand, so only the nets below the taps get trees.
 set tree_nets [concat [lmap region $regions {set gate_net($region)}] \
     [list $ungated_net [output_net $mgmt_mux]]]
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -buf_list $::env(CTS_BUFS) {*}$::env(CTS_EXTRA) -no_tree_balance
+
+# Gates inside a region need their own nets listed, or they get no tree.
+proc inner_gates {net} {
+    set found {}
+    foreach iterm [input_pins $net] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend found [output_net $inst]
+            set found [concat $found [inner_gates [output_net $inst]]]
+        }
+    }
+    return $found
+}
+foreach net $tree_nets {
+    set tree_nets [concat $tree_nets [inner_gates $net]]
+}
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_cells \
+    -max_skew 20 -no_tree_balance
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -251,7 +356,7 @@ proc region_sinks {net} {
         set pending [lassign $pending net]
         foreach iterm [input_pins $net] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
                 lappend pending [output_net $inst]
             } else {
                 lappend sinks $iterm
@@ -316,7 +421,6 @@ foreach sram $srams {
         }
     }
     $iterm connect $best
-    puts [format "SRAM %s on %s, target %.1f, cost %.1f" [[$iterm getInst] getName] [$best getName] $target $best_cost]
 }
 estimate_parasitics -placement
 
@@ -404,15 +508,30 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_checks -scenes fast -path_delay min -group_path_count 5000 -slack_max 0 -format end -digits 1 > $::env(RESULT_DIR)/hold_before.rpt
-report_checks -scenes slow -path_delay min -group_path_count 5000 -slack_max 0 -format end -digits 1 > $::env(RESULT_DIR)/hold_before_slow.rpt
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+set setup_margin 5
+set hold_margin  10
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The input taps need about 60 ps of hold delay at the fast corner, because
+# their budget starts at the mean register arrival with no common clock path.
+# The kit's hold cells, which the synthesis dont-use list bars with the other
+# weak cells, are freed for this repair alone.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# The weakest hold cells can miss the slew limit on a long net, so the limits
+# are mended and hold is checked once more.
+repair_design
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 detailed_placement
 optimize_mirroring

@@ -144,14 +144,16 @@ foreach inst $capture {
 puts [format "Capture row at y %.3f um, channels %.3f um wide" $capture_y $channel_w]
 
 # Reference macros at the south edge, one under each tributary column (XI, XQ,
-# YI, YQ from the west), turned so that their pins face the lanes above.
+# YI, YQ from the west), unturned so that their M4 pins face west into the
+# column. Turned by 270 degrees their pins would face the lanes directly, but
+# each pin's via then lands next to the macro's own supply bars and shorts.
 set reference [macros_of fakeram_256x64 u_bank.g_reference* 4]
 set column_w  [expr {$core_w / 4.0}]
 foreach inst $reference {
     regexp {g_reference\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> column
-    set turned_w [microns [[$inst getMaster] getHeight]]
-    set x [snap [expr {$core_x + ($column + 0.5) * $column_w - $turned_w / 2}]]
-    place $inst $x $core_y R270
+    set reference_w [microns [[$inst getMaster] getWidth]]
+    set x [snap [expr {$core_x + ($column + 0.5) * $column_w - $reference_w / 2}]]
+    place $inst $x $core_y R0
 }
 
 # Score macro at the centre of the bank band, between the capture row and the

@@ -73,8 +73,8 @@ foreach inst [$block getInsts] {
 }
 judge macro_count [expr {[llength $macros] == 12}] "[llength $macros] macros"
 
-# Capture set A faces east (mirrored), set B west; reference macros turned so
-# that their pins face north to the lanes; score and tap table unturned.
+# Capture set A faces east (mirrored), set B west; the reference, score and
+# tap-table macros are unturned, with their pins to the west.
 set orientation_faults {}
 set grid_faults {}
 set edge_faults {}
@@ -86,7 +86,7 @@ foreach inst $macros {
     switch -glob -- "$master $name" {
         "fakeram7_64x256 *u_sram_even*" { set want MY }
         "fakeram7_64x256 *u_sram_odd*"  { set want R0 }
-        "fakeram_256x64 *"          { set want R270 }
+        "fakeram_256x64 *"          { set want R0 }
         default                     { set want R0 }
     }
     if {$orient ne $want} {

@@ -50,3 +50,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+# Feed points at the chip's landing grid, written by scripts/ir_sources.py
+sources.VDD = [["M9", 28.360, 25.000], ["M9", 71.560, 25.000], ["M9", 114.760, 25.000], ["M9", 179.560, 25.000], ["M9", 222.760, 25.000], ["M9", 265.960, 25.000], ["M9", 28.360, 75.000], ["M9", 71.560, 75.000], ["M9", 114.760, 75.000], ["M9", 179.560, 75.000], ["M9", 222.760, 75.000], ["M9", 265.960, 75.000], ["M9", 28.360, 125.000], ["M9", 71.560, 125.000], ["M9", 114.760, 125.000], ["M9", 179.560, 125.000], ["M9", 222.760, 125.000], ["M9", 265.960, 125.000]]
+sources.VSS = [["M9", 25.760, 25.000], ["M9", 68.960, 25.000], ["M9", 133.760, 25.000], ["M9", 176.960, 25.000], ["M9", 220.160, 25.000], ["M9", 284.960, 25.000], ["M9", 25.760, 75.000], ["M9", 68.960, 75.000], ["M9", 133.760, 75.000], ["M9", 176.960, 75.000], ["M9", 220.160, 75.000], ["M9", 284.960, 75.000], ["M9", 25.760, 125.000], ["M9", 68.960, 125.000], ["M9", 133.760, 125.000], ["M9", 176.960, 125.000], ["M9", 220.160, 125.000], ["M9", 284.960, 125.000]]
