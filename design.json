@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -76,7 +76,7 @@
       "+test=lead_max",
       "+test=collisions",
       "+test=random_ready +seed=7",
-      "+test=rst_both +seed=5"
+      "+test=walk"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,3 +60,30 @@ workload = "test=workload"
 # Feed points at the chip's landing grid, written by scripts/ir_sources.py
 sources.VDD = [["M9", 28.360, 25.000], ["M9", 71.560, 25.000], ["M9", 114.760, 25.000], ["M9", 179.560, 25.000], ["M9", 222.760, 25.000], ["M9", 265.960, 25.000], ["M9", 28.360, 75.000], ["M9", 71.560, 75.000], ["M9", 114.760, 75.000], ["M9", 179.560, 75.000], ["M9", 222.760, 75.000], ["M9", 265.960, 75.000], ["M9", 28.360, 125.000], ["M9", 71.560, 125.000], ["M9", 114.760, 125.000], ["M9", 179.560, 125.000], ["M9", 222.760, 125.000], ["M9", 265.960, 125.000]]
 sources.VSS = [["M9", 25.760, 25.000], ["M9", 68.960, 25.000], ["M9", 133.760, 25.000], ["M9", 176.960, 25.000], ["M9", 220.160, 25.000], ["M9", 284.960, 25.000], ["M9", 25.760, 75.000], ["M9", 68.960, 75.000], ["M9", 133.760, 75.000], ["M9", 176.960, 75.000], ["M9", 220.160, 75.000], ["M9", 284.960, 75.000], ["M9", 25.760, 125.000], ["M9", 68.960, 125.000], ["M9", 133.760, 125.000], ["M9", 176.960, 125.000], ["M9", 220.160, 125.000], ["M9", 284.960, 125.000]]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n"]
+to     = ["u_reset.u_smp_in_mgmt.first_stage", "u_reset.u_smp_in_smp.first_stage"]
+reason = "asynchronous reset pin, synchronized into each domain by two flip-flops, assertion and release alike"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mgmt_n"]
+to     = ["u_reset.u_mgmt_in_mgmt.first_stage", "u_reset.u_mgmt_in_smp.first_stage"]
+reason = "asynchronous reset pin, synchronized into each domain by two flip-flops, assertion and release alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_packet.u_in_fifo.read_gray", "u_packet.u_in_fifo.write_gray", "u_packet.u_out_fifo.read_gray", "u_packet.u_out_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step, each bit through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_packet.u_in_fifo.store", "u_packet.u_out_fifo.store"]
+to     = ["u_packet.cmd_data", "u_packet.cmd_last", "u_packet.pkt_out_data", "u_packet.pkt_out_last"]
+reason = "FIFO words, read only behind the synchronized write pointer of the same FIFO"

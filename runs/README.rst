@@ -1,0 +1,27 @@
+..
+   ============================================================================
+   README.rst : table of implementation runs
+   ============================================================================
+
+======================
+merbabu-ske run record
+======================
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own where the table needs a reason. Slack is at the slow corner
+(SS, 0.63 V, 100 C, 5% derate, setup uncertainty 25 ps), hold at the fast
+corner, both in ps. Area is the standard-cell area without fill, taps or
+macros. Figures before routing use estimated wires and ideal or estimated
+clocks, and every figure on a macro path rests on the fakeram macros'
+typical-only views with a 10% derate, so those figures are estimates.
+
+.. table:: Runs
+
+   === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
+   run commit  stage reached         placed cells WNS    TNS   hold  overflow DRC   area um2  record
+   === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
+   r01 003f50a global placement      80,800       0.0    0.0   .     .        .     12,964    ``r01_first_placement``
+   r02 f4cd526 global placement      79,069       0.0    0.0   .     .        .     12,672    ``r02_gating``
+   r03 f4cd526 detailed route        .            +21.0  0.0   +10.0 0        1,457 .         ``r03_turned_references``
+   r04 99f1066 detailed route, GDS   79,081       +42.6  0.0   +6.7  0        0     .         ``r04_first_route``
+   === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
