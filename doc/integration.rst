@@ -92,16 +92,21 @@ given below, insertion as the range from the earliest to the latest sink.
    ============================ ================= ============ =================
    group                        SS insertion (ps) SS skew (ps) FF insertion (ps)
    ============================ ================= ============ =================
-   capture region               TBD               TBD          TBD
-   bank region                  TBD               TBD          TBD
-   refinement region            TBD               TBD          TBD
-   output region                TBD               TBD          TBD
-   ungated group                TBD               TBD          TBD
-   SRAM clock pins              TBD               TBD          TBD
-   port registers               TBD               TBD          TBD
-   every clk_smp sink           TBD               TBD          TBD
-   clk_mgmt                     TBD               TBD          TBD
+   capture region               276.9 to 327.7    50.9         171.1 to 201.6
+   bank region                  283.9 to 323.4    39.5         169.1 to 195.8
+   refinement region            293.7 to 310.9    17.2         173.0 to 184.2
+   output region                272.0 to 303.2    31.2         170.6 to 196.9
+   command read buffer          299.6 to 305.9    6.3          183.5 to 188.8
+   ungated group                284.0 to 287.9    3.9          171.5 to 174.6
+   SRAM clock pins              265.5 to 313.9    48.4         167.7 to 198.6
+   every clk_smp sink           265.5 to 327.7    62.2         167.7 to 201.6
    ============================ ================= ============ =================
+
+These figures come from run r04, after routing, with extracted parasitics and
+the 5% late derate, and their SRAM rows rest on the macros' typical-only
+views. The 1,082 clk_smp port registers lie within 18.0 ps below and 19.8 ps
+above their mean arrival of 272.2 ps at SS, and the 593 clk_mgmt port
+registers within 1.3 ps of theirs.
 
 4 Port budgets
 ==============
@@ -174,10 +179,10 @@ lengths are given below.
    ============================= =====
    item                          value
    ============================= =====
-   chains on the clk_smp tree    TBD
-   chains on the clk_mgmt tree   TBD
-   longest chain, flip-flops     TBD
-   shortest chain, flip-flops    TBD
+   chains on the clk_smp tree    15
+   chains on the clk_mgmt tree   1
+   longest chain, flip-flops     1,142
+   shortest chain, flip-flops    591
    ============================= =====
 
 8 Placements on the chip
@@ -195,5 +200,5 @@ apart by the stream that it uses.
 The pin order of the north edge runs from west to east. A placement mirrored
 about the vertical axis reverses it, and then the front-end must be mirrored
 as well. Rotations by 90 degrees are not used, because the block's routing
-follows the platform's preferred directions. The outline of each instance is
-TBD until the first synthesis.
+follows the platform's preferred directions. Each instance has a die of
+314.82 x 159.57 um.

@@ -15,7 +15,7 @@ preamble sample. The block is one flat hard block named ``merbabu_ske`` in
 ASAP7 at 1.125 GHz, with twelve SRAM macros and about 50,000 placed
 instances, and it is placed eight times on the receiver chip. Its ports,
 registers, packets and results are stated in the interface specification.
-Figures marked TBD are not measured yet.
+Measured figures name the run in the run record that gave them.
 
 1 Overview
 ==========
@@ -441,20 +441,21 @@ about 14 um and the capture row of 46.80 um leave about 77 um of the planned
 138 um for the bank band, in which the reference macros take 42.00 um at the
 south edge.
 
-The outline is recomputed from the netlist of the first synthesis and frozen
-as a goal on die area at RTL freeze. The values below are TBD from that
-synthesis.
+The outline is recomputed from the scan netlist of the synthesis and frozen as
+a goal on die area at RTL freeze. The values below come from run r04. The cell
+area is larger than planned, so the capture channels are wider than the 16 to
+20 um of the first estimate.
 
 .. table:: Outline from the first synthesis
 
    ======================================= =====
    item                                    value
    ======================================= =====
-   cell area, scan flip-flops counted      TBD
-   core area                               TBD
-   core width x height                     TBD
-   capture channel width                   TBD
-   die outline                             TBD
+   cell area, scan flip-flops counted      12,198 um2
+   core area                               48,205 um2
+   core width x height                     310.50 x 155.25 um
+   capture channel width                   33.0 um
+   die outline                             314.82 x 159.57 um
    ======================================= =====
 
 7.2 Placement by data flow
@@ -495,19 +496,21 @@ asks for them. Signals route on M1 to M7.
 8 Power grid
 ============
 
-The grid is built from the layers below. The strap pitches and widths are set
-from the first IR run and are TBD.
+The grid is built from the layers below. Each layer carries VDD and VSS
+straps side by side at the pitch given.
 
 .. table:: Power grid
 
-   ============ ============================================= ================
-   layers       use                                           pitch and width
-   ============ ============================================= ================
-   M1, M2       followpin rails of the rows                   row pitch
-   M5, M6       straps across the core and over the macros    TBD
-   M7, M8, M9   upper mesh                                    TBD
-   M9           block supply pins, the mesh straps            as the mesh
-   ============ ============================================= ================
+   ====== ============================================= ========== ==========
+   layer  use                                           pitch (um) width (um)
+   ====== ============================================= ========== ==========
+   M1, M2 followpin rails of the rows                   row pitch  0.018
+   M5     straps across the core and over the macros    5.40       0.120
+   M6     straps across the core and over the macros    5.40       0.288
+   M7     upper mesh                                    10.80      0.544
+   M8     upper mesh                                    21.60      1.600
+   M9     upper mesh, the block's supply pins           21.60      1.600
+   ====== ============================================= ========== ==========
 
 The macro supply pins are on M4 and are reached by the M5 and M6 straps.
 Static drop must stay within 2% of the supply on each rail, 14 mV at 0.70 V.
@@ -551,17 +554,21 @@ SRAM clock pins of section 5.1 keep the hold buffers few. The locked cell
 limit of 100,000 is a ceiling at twice the planned size, and the placed count
 is measured by the project's own script.
 
-The size at the implemented ``LANES`` is given below, TBD until the first
-placed database with its clock tree.
+The size at the implemented ``LANES`` is given below, from run r04. The
+imbalance estimator alone takes about 28,000 cells, because the 512-cycle bound
+needs its eight samples per tributary per cycle, and the design is well above
+the planned size at every ``LANES``. Twelve lanes would remove about a quarter
+of the bank's lanes and leave the latency at 465 cycles, against the bound of
+512, so ``LANES`` stays at 16.
 
 .. table:: Size at LANES = 16
 
    ============================================= ========
    item                                          value
    ============================================= ========
-   flip-flops after synthesis                    TBD
-   standard cells after synthesis                TBD
-   placed instances after the clock tree         TBD
+   flip-flops after synthesis                    17,764
+   standard cells after synthesis                73,475
+   placed instances after routing                86,392
    target                                        50,000
    locked cell ceiling                           100,000
    ============================================= ========
