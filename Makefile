@@ -4,6 +4,8 @@
 
 include flow/config.mk
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,6 +21,8 @@ CHECK_DIR     := build/checks
 
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export FLOORPLAN_DB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+
+.DEFAULT_GOAL := synth
 
 .PHONY: synth floorplan place ci-flow test model-check layout-check clean FORCE
 
@@ -130,3 +134,25 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/views.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole block to GDS and views, then the sign-off command and the
+# project's own checks of the targets that it does not measure. Every step
+# runs; the target fails if any of them failed.
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 || status=1; \
+	$(MAKE) layout-check || status=1; \
+	SKE_DEF=build/final/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
+	    > build/final/design_figures.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|FIGURE)" build/final/design_figures.log; \
+	cat build/final/clock.rpt | grep -E "^(SS|FF|[0-9]+ passed)"; \
+	$(MAKE) equiv || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) fourstate-sim || status=1; \
+	exit $$status

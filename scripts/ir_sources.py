@@ -6,14 +6,17 @@
 """Prints the [power] sources table of the sign-off configuration.
 
 The chip grid is assumed to land on the block's M9 straps at points of a
-50 um grid. For each supply net and each grid point inside the die, the feed
-point is put on that net's nearest M9 strap, at the grid point's height.
+50 um grid. For each supply net and each grid point inside the die, a bump of
+that net lands on the net's nearest M9 strap at the grid point's height. Its
+16 um pad covers the strap over 16 um, which is modelled by three feed points
+8 um apart along the strap.
 """
 
 import re
 import sys
 
 PITCH = 50.0
+PAD_OFFSETS = (-8.0, 0.0, 8.0)
 
 
 def straps(def_path):
@@ -56,8 +59,9 @@ def main():
             x = x_min + PITCH / 2
             while x < x_max:
                 strap = min(nets[net], key=lambda item: abs(item[0] - x))
-                if strap[1] <= y <= strap[2]:
-                    points.append(f'["M9", {strap[0]:.3f}, {y:.3f}]')
+                for offset in PAD_OFFSETS:
+                    if strap[1] <= y + offset <= strap[2]:
+                        points.append(f'["M9", {strap[0]:.3f}, {y + offset:.3f}]')
                 x += PITCH
             y += PITCH
         print(f"sources.{net} = [" + ", ".join(points) + "]")
