@@ -22,6 +22,7 @@ typical-only views with a 10% derate, so those figures are estimates.
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
    r01 003f50a global placement      80,800       0.0    0.0   .     .        .     12,964    ``r01_first_placement``
    r02 f4cd526 global placement      79,069       0.0    0.0   .     .        .     12,672    ``r02_gating``
-   r03 f4cd526 detailed route        .            +21.0  0.0   +10.0 0        1,457 .         ``r03_turned_references``
-   r04 99f1066 detailed route, GDS   79,081       +42.6  0.0   +6.7  0        0     .         ``r04_first_route``
+   r03 99f1066 detailed route        .            +21.0  0.0   +10.0 0        1,457 .         ``r03_turned_references``
+   r04 99f1066 detailed route, GDS   86,392       +42.6  0.0   +6.7  0        0     13,329    ``r04_first_route``
+   r05 e71144a sign-off (FAIL, 4)    86,380       +49.7  0.0   -122  0        0     13,329    ``r05_first_signoff``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================

@@ -3,9 +3,9 @@
    r02_gating.rst : local gate for the read buffer, registered enable reset
    ============================================================================
 
-==============================================
+===============================================
 r02 Gated read buffer and enable reset register
-==============================================
+===============================================
 
 The command unit's 768-bit read buffer moves only while a read is answered, so
 it got a clock gate of its own below the root, enabled by its load and shift

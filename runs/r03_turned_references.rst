@@ -7,8 +7,9 @@
 r03 Turned reference macros
 =================================
 
-The reference macros were placed turned by 270 degrees at the south edge, so
-that their pins faced the lanes above them. The clock tree and global routing
+This run used the RTL of commit f4cd526 and the back-end scripts of 99f1066,
+with the floorplan that placed the reference macros turned by 270 degrees at
+the south edge, so that their pins faced the lanes above them. The clock tree and global routing
 were clean (no overflow, setup +21.0 ps, hold +10.0 ps after repair), but
 detailed routing ended with 1,457 violations, 1,399 of them on the pins of the
 four reference macros, and extraction refused the layout with 33 shorts.
