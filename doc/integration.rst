@@ -30,15 +30,20 @@ Makefile from the final database.
    Liberty SS       timing model for setup                           SS 0.63 V 100 C
    Liberty FF       timing model for hold                            FF
    netlist          gate-level Verilog with scan
-   SPEF             parasitics extracted from the final layout       maximum and minimum RC
+   SPEF             parasitics extracted from the final layout       one set of RC rules
    SDC              constraints of the block                         ``func``, ``shift``
    ================ ================================================ ======================
 
 The SRAM macros have only a typical timing view, derated by 10%. Every macro
 output is registered next to the macro, so no port path passes through a
 macro, and only the internal figures that rest on the macros are estimates.
-The timing views assume ports driven by ``BUFx4_ASAP7_75t_R`` and loaded by
-5 fF in every mode.
+The SDCs drive every port from ``BUFx4_ASAP7_75t_R`` and load it with 5 fF in
+every mode. The Liberty models are written without that driver, so their
+tables follow the chip's own input slew and output load. Their setup and hold
+arcs include the block's 5% derate, but their clock-to-output arcs do not, so
+the chip applies the same derate (1.05 late, 0.95 early) to the block's cell
+delays. The models cover the functional mode only. The views are written by
+``make views`` into ``build/views``.
 
 2 Pins
 ======
