@@ -9,7 +9,7 @@ FINAL_DIR := build/final
 OPENROAD       ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-BACKEND_SETTINGS = $(SETTINGS) flow/backend.mk flow/setup.tcl
+BACKEND_SETTINGS = $(SETTINGS) flow/backend.mk flow/setup.tcl flow/shift_mode.tcl
 
 .PHONY: cts route gds clock-report
 

@@ -3,11 +3,12 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/shift_mode.tcl
 
 read_db $::env(PLACE_DB)
 
 set sdc constraints/$::env(DESIGN_NAME)_func.sdc
-read_sdc $sdc
+read_sdc -mode func $sdc
 
 # Clock nets above the leaves are routed on M5 to M7, whose resistance is about
 # half that of the lower layers, so the trunk and the upper tree levels are
@@ -489,8 +490,19 @@ estimate_parasitics -placement
 
 # Port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc -mode func $sdc
 set_propagated_clock [all_clocks]
+
+read_shift_mode
+
+# ------------------------------------------------------------------------------
+# clk_mgmt depth
+# ------------------------------------------------------------------------------
+
+balance_clk_mgmt -placement
+
+detailed_placement
+estimate_parasitics -placement
 
 # The tree stays as built through the repairs below.
 foreach net [concat [list $root_net] [tree_nets $trunk_net] [tree_nets [output_net $mgmt_mux]]] {
@@ -503,8 +515,12 @@ foreach region $regions {
     set_dont_touch [$gate($region) getName]
 }
 
+# Latencies one scene at a time: over several, the report sets the early
+# arrival of the fast corner against the late arrival of the slow one.
 estimate_parasitics -placement
-report_clock_latency -digits 1
+foreach scene {slow fast shift_slow shift_fast} {
+    report_clock_latency -scenes $scene -digits 1
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -549,7 +565,10 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -format full_cloc
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
     -digits 1 >> $report
 report_checks -scenes slow -path_delay min -group_path_count 5 -digits 1 >> $report
-report_clock_latency -digits 1 >> $report
+report_checks -scenes {shift_slow shift_fast} -path_delay min -group_path_count 5 -digits 1 >> $report
+foreach scene {slow fast shift_slow shift_fast} {
+    report_clock_latency -scenes $scene -digits 1 >> $report
+}
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report

@@ -19,8 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
+
+# M8 and M9 carry no signals. Their straps are just under the 2 um width limit
+# and on the pitch of M7, because the supply enters at a few bump points on
+# M9 and these two layers spread it over the block.
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.000 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.000 -pitch 10.80 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -28,6 +28,43 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every port but the two functional clock pins meets a buffer and nothing
+# else. The command leaves out the ports that the functional constraints hold
+# constant, so the test controls, scan_clk and the scan outputs get theirs by
+# hand. clk_smp and clk_mgmt each meet only their clock multiplexer.
+buffer_ports
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The buffer stands just inside the core, next to its pin.
+proc port_buffer {name cell} {
+    set block [ord::get_db_block]
+    set pin   [[$block findBTerm $name] getBBox]
+    set core  [$block getCoreArea]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]] - 1.0)}]
+    set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - 1.0)}]
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+}
+
+port_buffer scan_clk  BUFx12f_ASAP7_75t_SL
+port_buffer scan_en   BUFx12f_ASAP7_75t_R
+port_buffer test_mode BUFx4f_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+        port_buffer [$bterm getName] BUFx2_ASAP7_75t_R
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

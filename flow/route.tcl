@@ -3,18 +3,21 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/shift_mode.tcl
 
 read_db $::env(CTS_DB)
-
-# Port delays follow the built tree, as in the tree step.
-set sdc constraints/$::env(DESIGN_NAME)_func.sdc
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # Clock nets above the leaves stay on M5 to M7, as the tree step estimated.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 set_wire_rc -clock -layer M5
+
+# Port delays follow the built tree, and both modes are timed, as in the tree
+# step.
+set sdc constraints/$::env(DESIGN_NAME)_func.sdc
+set ::clock_tree_built 1
+read_sdc -mode func $sdc
+set_propagated_clock [all_clocks]
+read_shift_mode
 
 set result $::env(RESULT_DIR)
 set final  $::env(FINAL_DIR)
@@ -30,7 +33,11 @@ proc report_stage {file} {
     report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
         -digits 1 >> $file
     report_checks -scenes slow -path_delay min -group_path_count 5 -digits 1 >> $file
-    report_clock_latency -digits 1 >> $file
+    report_checks -scenes {shift_slow shift_fast} -path_delay min -group_path_count 5 -digits 1 >> $file
+    # Latencies one scene at a time, as in the tree step
+    foreach scene {slow fast shift_slow shift_fast} {
+        report_clock_latency -scenes $scene -digits 1 >> $file
+    }
     report_worst_slack -max -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file
     report_tns -digits 1 >> $file
@@ -55,6 +62,11 @@ write_db $result/global_route.odb
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# The global routes time the scan_clk wires to the two multiplexers far closer
+# than the placement estimate of the tree step did, so the clk_mgmt depth is
+# set once more.
+balance_clk_mgmt -global_routing
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -112,10 +124,9 @@ write_db      $final/$design.odb
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, read at both corners.
+# The kit has one set of extraction rules, read at every corner of both modes.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final/$design.spef
-read_spef -corner slow $final/$design.spef
-read_spef -corner fast $final/$design.spef
+read_spef $final/$design.spef
 
 report_stage $final/timing.rpt

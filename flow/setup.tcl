@@ -33,12 +33,14 @@ foreach {corner kit_corner} {slow SS fast FF} {
                 set file $file.gz
             }
             read_liberty -corner $corner $file
+            lappend corner_libs($corner) $file
         }
     }
 
     # The fakeram macros have one typical view, used at both corners.
     foreach macro $::env(MACRO_NAMES) {
         read_liberty -corner $corner $lib_dir/$macro.lib
+        lappend corner_libs($corner) $lib_dir/$macro.lib
     }
 }
 
