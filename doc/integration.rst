@@ -12,7 +12,7 @@ which places it eight times, once for each coherent port. It faces the
 receiver front-end on its north edge, the management fabric on its west edge
 and the test access on its south edge. Its behaviour at the ports is stated
 in the interface specification, and its plan in the specification. Figures
-marked TBD are not measured yet.
+marked as estimates rest on the macros' typical-only views.
 
 1 Views
 =======
@@ -97,21 +97,23 @@ given below, insertion as the range from the earliest to the latest sink.
    ============================ ================= ============ =================
    group                        SS insertion (ps) SS skew (ps) FF insertion (ps)
    ============================ ================= ============ =================
-   capture region               276.9 to 327.7    50.9         171.1 to 201.6
-   bank region                  283.9 to 323.4    39.5         169.1 to 195.8
-   refinement region            293.7 to 310.9    17.2         173.0 to 184.2
-   output region                272.0 to 303.2    31.2         170.6 to 196.9
-   command read buffer          299.6 to 305.9    6.3          183.5 to 188.8
-   ungated group                284.0 to 287.9    3.9          171.5 to 174.6
-   SRAM clock pins              265.5 to 313.9    48.4         167.7 to 198.6
-   every clk_smp sink           265.5 to 327.7    62.2         167.7 to 201.6
+   capture region               291.4 to 320.9    29.5         178.0 to 200.9
+   bank region                  287.4 to 315.7    28.3         170.1 to 196.0
+   refinement region            290.9 to 309.2    18.3         172.2 to 186.2
+   output region                271.2 to 295.7    24.5         169.5 to 189.7
+   command read buffer          304.4 to 309.9    5.5          179.7 to 185.2
+   ungated group                297.8 to 303.3    5.5          181.8 to 186.7
+   SRAM clock pins              265.8 to 293.0    27.2         160.0 to 186.0
+   every clk_smp sink           265.8 to 320.9    55.1         160.0 to 200.9
    ============================ ================= ============ =================
 
-These figures come from run r04, after routing, with extracted parasitics and
+These figures come from run r06, after routing, with extracted parasitics and
 the 5% late derate, and their SRAM rows rest on the macros' typical-only
-views. The 1,082 clk_smp port registers lie within 18.0 ps below and 19.8 ps
-above their mean arrival of 272.2 ps at SS, and the 593 clk_mgmt port
-registers within 1.3 ps of theirs.
+views. The 1,082 clk_smp port registers lie within 22.2 ps below and 23.1 ps
+above their mean arrival of 275.6 ps at SS, and the 593 clk_mgmt port
+registers within 1.4 ps of theirs. The clk_mgmt tree is delayed at its root
+so that, in the shift mode, its registers sit at the mean arrival of the
+clk_smp registers.
 
 4 Port budgets
 ==============
@@ -156,16 +158,17 @@ interface specification, section 8.
 ========
 
 VDD and VSS are the M9 straps of the block's mesh, and the chip grid connects
-to them from above. The block's IR figure assumes that the chip lands on the
-M9 straps at points of a 50 um grid, and it is at most 2% of the supply on
-each rail from those points to the cells. The chip's own drop to the landing
+to them from above. The block's IR figure assumes that the chip's bumps lie on
+a 50 um grid, starting 25 um from the die's south-west corner, and that each
+bump lands with a 16 um pad on the nearest M9 strap of its net. It is at most
+2% of the supply on each rail from those points to the cells. The chip's own drop to the landing
 points adds to that 2%, so the chip's budget must leave room for it. A chip
 grid that lands more sparsely than 50 um invalidates the block's figure.
 
-By the planning estimate each instance draws about 60 mW, about 86 mA at
-0.70 V, of which 28 mW is the allowance for its twelve SRAM macros, and eight
-instances draw about 480 mW. The power measured on the workload run of the
-testbench is TBD.
+By the planning estimate each instance draws about 60 mW, of which 28 mW is
+the allowance for its twelve SRAM macros. The workload run of the testbench,
+on the routed netlist at the typical corner, gave 44.0 mW with the SRAM
+allowance included (run r05), so eight instances draw about 350 mW.
 
 7 Scan
 ======

@@ -508,8 +508,8 @@ straps side by side at the pitch given.
    M5     straps across the core and over the macros    5.40       0.120
    M6     straps across the core and over the macros    5.40       0.288
    M7     upper mesh                                    10.80      0.544
-   M8     upper mesh                                    21.60      1.600
-   M9     upper mesh, the block's supply pins           21.60      1.600
+   M8     upper mesh                                    10.80      1.800
+   M9     upper mesh, the block's supply pins           10.80      1.800
    ====== ============================================= ========== ==========
 
 The macro supply pins are on M4 and are reached by the M5 and M6 straps.

@@ -25,4 +25,5 @@ typical-only views with a 10% derate, so those figures are estimates.
    r03 99f1066 detailed route        .            +21.0  0.0   +10.0 0        1,457 .         ``r03_turned_references``
    r04 99f1066 detailed route, GDS   86,392       +42.6  0.0   +6.7  0        0     13,329    ``r04_first_route``
    r05 e71144a sign-off (FAIL, 4)    86,380       +49.7  0.0   -122  0        0     13,329    ``r05_first_signoff``
+   r06 272a187 GDS, four checks      86,205       +32.1  0.0   +8.6  0        0     .         ``r06_shift_hold_ports_ir``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
