@@ -44,7 +44,7 @@ bypassed. The IR drop is highest at the east end of the capture row, beyond
 the last assumed bump column, where 3 mW macros sit. The record check needs a
 run with ``--record``. Run r06 takes up each of these.
 
-Two figures disagree and are still open. The sign-off's ``clock_skew_ns``
+Two figures disagreed, which run r06 explains. The sign-off's ``clock_skew_ns``
 reads 183.5 ps, and the flow's own skew report shows the score macro's clock
 pin at 144.4 ps, while the project's clock report puts every SRAM clock pin
 between 265.5 and 313.9 ps.

@@ -18,15 +18,18 @@ clk_mgmt tree was about 110 ps shorter than the clk_smp tree. The Gray
 pointers of the clk_mgmt FIFO halves therefore reached the clk_smp
 synchronizers 122 ps too early, and the clk_mgmt output registers reached
 their ports early against the mean scan_clk arrival. The tree step now adds
-delay cells between the clk_mgmt multiplexer and its tree until the clk_mgmt
-registers sit within 5 ps of the clk_smp mean in the shift mode, at both
-corners, and sets that depth once more on the global routes. From the tree
+delay cells between the clk_mgmt multiplexer and its tree, one at a time
+while that narrows the worse of the two corners' gaps to the clk_smp mean in
+the shift mode, and sets that depth once more on the global routes, where the
+placement estimate had been 20 to 25 ps early. After routing the clk_mgmt
+registers sit 6.5 ps after the clk_smp mean at SS and 7.8 ps before it at FF,
+behind seven delay cells. From the tree
 on, the shift constraints are loaded as a second mode, so every repair keeps
 both modes. No timing exception was added.
 
-Port buffers. Repair had replaced or bypassed the buffers of 30
-``pkt_in_data`` ports. Every port except the two functional clock pins now
-gets a buffer right after stitching, and the test ports that the functional
+Port buffers. The flow had never inserted port buffers, and the ports that had
+one got it from repair or hold buffering. Every port except the two functional
+clock pins now gets a buffer right after stitching, and the test ports that the functional
 constraints hold constant (``scan_clk``, ``scan_en``, ``test_mode``,
 ``scan_out``) get theirs by hand.
 
@@ -50,6 +53,15 @@ the 16 um of its pad, as three points 8 um apart, where r05 used one point.
    placed instances               86,392            86,205
    router violations              0                 0
    ============================== ================= =================
+
+The skew figure of r05 is explained too. The sign-off's ``clock_skew_ns`` of
+183.5 ps came from the shift mode at SS, the clk_mgmt registers against the
+capture registers, the same cause as the hold misses, and on this layout it
+reads 43.6 ps. The flow's line that put the score macro's clock pin at
+144.4 ps set the fast corner's early arrival against the slow corner's late
+one; in a single-corner run that pin arrives at 241 to 283 ps at SS, as the
+project's clock report has it, and the flow now reports latency one corner at
+a time.
 
 The four sign-off checks that were run reported nothing left under the
 layout's own items; each failed only because the pending rows of r05 no
