@@ -6,7 +6,7 @@ FLOW_HOME                ?= /opt/orfs/flow
 
 export DESIGN_NAME        = merbabu_ske
 export PLATFORM_DIR       = $(FLOW_HOME)/platforms/asap7
-export LANES              = 16
+export LANES              = 12
 export NUM_CORES          = 4
 
 # ------------------------------------------------------------------------------
