@@ -1,5 +1,5 @@
 # ==============================================================================
-# sim.mk : scan shift and four-state reset simulations
+# sim.mk : scan shift, four-state reset and lane sweep simulations
 # ==============================================================================
 
 SIM_DIR       := build/sim
@@ -11,7 +11,7 @@ SCAN_LISTING  ?= build/place/scan_chains.txt
 SIM_CELLS  := $(SIM_DIR)/cells
 SIM_MACROS  = $(foreach macro,$(MACRO_NAMES),sim/$(macro).v)
 
-.PHONY: scan-sim fourstate-sim
+.PHONY: scan-sim fourstate-sim lanes-sweep
 
 # ------------------------------------------------------------------------------
 # Cell models
@@ -73,3 +73,11 @@ fourstate-sim: $(SIM_CELLS)/cells.f
 	{ $(call simulate,fourstate_rtl,fourstate_tb,); } || rtl=1; \
 	{ $(call simulate,fourstate_netlist,fourstate_tb,-f $(SIM_CELLS)/cells.f -nospecify); } || netlist=1; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# ------------------------------------------------------------------------------
+# Lane counts
+# ------------------------------------------------------------------------------
+
+# The RTL workload run at LANES = 12, 16, 20 and 24, with its latency table.
+lanes-sweep: | build
+	tools/lanes_sweep.sh build/lanes_sweep 12 16 20 24
