@@ -24,7 +24,7 @@ export FLOORPLAN_DB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 
 .DEFAULT_GOAL := synth
 
-.PHONY: synth floorplan place ci-flow test model-check layout-check clean FORCE
+.PHONY: synth floorplan place ci-flow test model-check unit-cells layout-check clean FORCE
 
 synth:     $(SYNTH_DIR)/done
 floorplan: $(FLOORPLAN_DIR)/done
@@ -44,6 +44,14 @@ model-check:
 
 test: | build
 	$(call simulate_bench,build/bench)
+
+# ------------------------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------------------------
+
+# Synthesis of its own at the configured LANES, so build/synth is left alone.
+unit-cells: | build
+	RTL_FILES="$(RTL_FILES)" tools/synth_units.sh build/lanes_sweep/synth
 
 # ------------------------------------------------------------------------------
 # Layout checks
@@ -137,6 +145,27 @@ include flow/backend.mk
 include flow/views.mk
 
 # ------------------------------------------------------------------------------
+# Feed points and pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: ir-sources-check pictures
+
+IR_CASE := tests/cases/ir_sources
+
+# The moved-point case must fail on its moved point before the sign-off list
+# is judged, so that a check that no longer finds faults is noticed.
+ir-sources-check: $(FINAL_DIR)/done
+	{ python3 scripts/ir_sources_check.py $(IR_CASE)/moved_point.toml $(IR_CASE)/straps.def; test $$? -eq 1; } \
+	    | grep '^FAIL feed_points_on_straps .*(22.000, 25.000) off every strap'
+	python3 scripts/ir_sources_check.py signoff/$(DESIGN_NAME).toml $(FINAL_DIR)/$(DESIGN_NAME).def
+
+# Both pictures are rewritten on every call and committed by hand.
+pictures: $(FINAL_DIR)/done
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(FINAL_DIR)/$(DESIGN_NAME).def doc/figures/floorplan.png
+	SKE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def SKE_PNG=doc/figures/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -148,6 +177,7 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 || status=1; \
 	$(MAKE) layout-check || status=1; \
+	$(MAKE) ir-sources-check || status=1; \
 	SKE_DEF=build/final/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
 	    > build/final/design_figures.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|FIGURE)" build/final/design_figures.log; \

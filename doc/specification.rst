@@ -12,10 +12,11 @@ each ADC tributary (XI, XQ, YI, YQ) and the gain and phase imbalance of each
 polarization. It returns delay, interpolation-tap and correction coefficients
 to the receiver front-end within 512 clk_smp cycles of the burst's first
 preamble sample. The block is one flat hard block named ``merbabu_ske`` in
-ASAP7 at 1.125 GHz, with twelve SRAM macros and about 50,000 placed
-instances, and it is placed eight times on the receiver chip. Its ports,
-registers, packets and results are stated in the interface specification.
-Measured figures name the run in the run record that gave them.
+ASAP7 at 1.125 GHz, with twelve SRAM macros and 70,136 standard cells after
+synthesis at 12 lanes, and it is placed eight times on the receiver chip. Its
+ports, registers, packets and results are stated in the interface
+specification. Measured figures name the run in the run record that gave
+them.
 
 1 Overview
 ==========
@@ -50,9 +51,9 @@ The main figures of the block are listed below.
    modes                        ``func``, ``shift`` (every clock gate on)
    latency bound                512 cycles from the first preamble sample
    burst interval               1,024 cycles or more
-   correlator lanes             ``LANES`` = 16, supported from 12 to 24 in steps of 4
+   correlator lanes             ``LANES`` = 12, supported from 12 to 24 in steps of 4
    SRAM macros                  12, single-port, all on clk_smp
-   placed instances             about 50,000
+   standard cells               70,136 after synthesis (section 10)
    starting utilization         52%, outline 2:1 with the long side north
    signal layers                M1 to M7
    static IR drop               2% of the supply on each rail
@@ -179,7 +180,9 @@ largest ``L`` of the run.
 
 The schedule below is that of the RTL at ``LANES`` = 16, counted in cycles
 from ``P``. Its last row is the burst latency ``L`` of the interface
-specification, section 2.
+specification, section 2. At the implemented ``LANES`` = 12 the coarse search
+takes 11 passes in place of 8, and every later step moves back by the same
+amount, which gives the ``L`` of 465 cycles measured below.
 
 .. table:: Implemented schedule, LANES = 16
 
@@ -200,19 +203,24 @@ specification, section 2.
 Lane ``l`` of a tributary runs in slot ``l mod 4``, and slot ``p`` runs ``p``
 cycles behind slot 0, so that each reference macro delivers one word a cycle
 to one slot at a time. A refinement pass may start on any four-cycle boundary,
-so the refinement begins 12 cycles after the last coarse pass. The same steps
-at the other lane counts are listed below.
+so the refinement begins 12 cycles after the last coarse pass.
 
-.. table:: Implemented latency by lane count
+The burst latency at every supported lane count was measured with the
+workload run of the testbench (``make lanes-sweep``). Each run builds the
+block with ``LANES`` set on its instance and offers the same vectors, which
+do not depend on the lane count. The bench checks that ``LAST_LATENCY`` reads
+back as ``L`` after every burst. The measured latencies are listed below.
 
-   ====================== ===== ===== ===== =====
-   ``LANES``              12    16    20    24
-   ====================== ===== ===== ===== =====
-   coarse passes          11    8     7     6
-   coarse peak registered 362   266   234   202
-   final delays           440   343   311   279
-   ``L``                  465   368   336   304
-   ====================== ===== ===== ===== =====
+.. table:: Measured latency by lane count
+
+   ========= ============ ===========
+   ``LANES`` ``L``        bench
+   ========= ============ ===========
+   12        465 cycles   passed
+   16        368 cycles   passed
+   20        336 cycles   passed
+   24        304 cycles   passed
+   ========= ============ ===========
 
 4 Memories
 ==========
@@ -532,8 +540,9 @@ stitched by location after the first global placement into 16 chains of
 about equal length. No chain mixes the clk_smp and clk_mgmt trees, so no
 lock-up latch is needed, and the chains are divided between the trees in
 proportion to their flip-flop counts. No chain ends on a synchronizer's
-first stage. At the estimate of about 11,000 flip-flops at 16 lanes, a chain
-holds about 690 flip-flops, and one load takes about 3.4 us at 200 MHz.
+first stage. At 12 lanes the layout run r07 stitched 17,716 flip-flops into
+15 clk_smp chains of 1,141 or 1,142 and one clk_mgmt chain of 591, so one
+load takes about 5.7 us at 200 MHz.
 
 In the shift mode ``test_mode`` and ``scan_en`` are high by case analysis,
 every clock gate is on, both trees run from scan_clk, and only scan_clk is
@@ -544,31 +553,58 @@ simulation flushes every chain.
 =======
 
 ``LANES`` is a parameter of the top, from 12 to 24 in steps of 4. It is set
-to come nearest 50,000 placed standard cells (without fill, taps or decaps),
-judged from the first placed database with its clock tree rather than from
-synthesis alone. The first estimate at 16 lanes is about 11,000 flip-flops
-and 38,000 logic cells before repair and clock tree, the nine lags of the
-imbalance estimator included. Placement adds repair buffers, the clock tree,
-hold buffers on the roughly 2,000 SRAM inputs and on scan paths. The early
-SRAM clock pins of section 5.1 keep the hold buffers few. The locked cell
-limit of 100,000 is a ceiling at twice the planned size, and the placed count
-is measured by the project's own script.
+to 12, the smallest supported count and the one nearest the planned size of
+about 50,000 placed standard cells (without fill, taps or decaps). Even at 12
+lanes the block is well above that size, as given below. The synthesis
+figures come from ``make unit-cells``, and the placed count comes from the
+layout run at 12 lanes. Placement adds repair buffers, the clock tree and hold
+buffers, so the placed count is above the synthesis count. The locked cell
+limit of 100,000 stays the ceiling.
 
-The size at the implemented ``LANES`` is given below, from run r04. The
-imbalance estimator alone takes about 28,000 cells, because the 512-cycle bound
-needs its eight samples per tributary per cycle, and the design is well above
-the planned size at every ``LANES``. Twelve lanes would remove about a quarter
-of the bank's lanes and leave the latency at 465 cycles, against the bound of
-512, so ``LANES`` stays at 16.
+.. table:: Size at LANES = 12
 
-.. table:: Size at LANES = 16
-
-   ============================================= ========
+   ============================================= ==================================
    item                                          value
-   ============================================= ========
-   flip-flops after synthesis                    17,764
-   standard cells after synthesis                73,475
-   placed instances after routing                86,392
-   target                                        50,000
+   ============================================= ==================================
+   flip-flops after synthesis                    17,079
+   standard cells after synthesis                70,136
+   standard-cell area after synthesis            10,447.6 um2
+   SRAM macros                                   12, 12,544.3 um2
+   placed instances after routing                from the layout run at LANES = 12
+   planned size                                  50,000
    locked cell ceiling                           100,000
-   ============================================= ========
+   ============================================= ==================================
+
+The imbalance estimator is the known cause of the excess. Its I·Q term is
+accumulated at the nine integer lags -4 to +4 (design review, section 1,
+row 1), and the 512-cycle bound needs eight samples per tributary per cycle,
+so each of its two accumulators forms 72 I·Q products in every cycle of its
+reads. The two accumulators take 20,711 cells, and the estimator as a whole
+26,823, which is 38% of the block.
+
+The cells of each unit are listed below. They are counted in a synthesis that
+optimizes across the unit borders as the flat synthesis does and only groups
+the cells by unit afterwards, and it gives the same cells and area as the flat
+synthesis. Logic that synthesis left between the units has a row of its own,
+and the macros are counted apart.
+
+.. table:: Cells by unit after synthesis, LANES = 12
+
+   ===================================== ====== ========== ============ ============== ======
+   unit                                  cells  flip-flops area (um2)   share of cells macros
+   ===================================== ====== ========== ============ ============== ======
+   ``u_imbalance``                       26,823 4,517      3,925.3      38.2%          0
+   ``u_bank``                            22,366 5,299      3,202.0      31.9%          4
+   ``u_command``                         4,447  1,225      657.6        6.3%           0
+   ``u_refine``                          3,988  1,021      595.4        5.7%           1
+   ``u_capture``                         3,924  3,092      941.1        5.6%           6
+   FIFOs (``u_in_fifo``, ``u_out_fifo``) 3,508  1,146      523.3        5.0%           0
+   ``u_coefgen``                         1,462  653        259.1        2.1%           1
+   ``u_packet`` without the FIFOs        823    72         112.5        1.2%           0
+   ``u_sequencer``                       179    46         26.4         0.3%           0
+   regional clock gates (``u_cg_*``)     12     0          1.8          0.0%           0
+   ``u_reset``                           12     8          2.5          0.0%           0
+   clock multiplexers (``u_clkmux_*``)   4      0          0.4          0.0%           0
+   between the units                     2,588  0          200.1        3.7%           0
+   total                                 70,136 17,079     10,447.6     100%           12
+   ===================================== ====== ========== ============ ============== ======
