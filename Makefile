@@ -156,7 +156,8 @@ IR_CASE := tests/cases/ir_sources
 # is judged, so that a check that no longer finds faults is noticed.
 ir-sources-check: $(FINAL_DIR)/done
 	{ python3 scripts/ir_sources_check.py $(IR_CASE)/moved_point.toml $(IR_CASE)/straps.def; test $$? -eq 1; } \
-	    | grep '^FAIL feed_points_on_straps .*(22.000, 25.000) off every strap'
+	    | grep '^FAIL feed_points_on_straps .*(22.000, 25.000) off every strap' > /dev/null \
+	    && echo "moved-point case fails on its moved point, as it must"
 	python3 scripts/ir_sources_check.py signoff/$(DESIGN_NAME).toml $(FINAL_DIR)/$(DESIGN_NAME).def
 
 # Both pictures are rewritten on every call and committed by hand.
