@@ -2,10 +2,20 @@
 # views.mk : abstract, timing models and constraints for the chip
 # ==============================================================================
 
-VIEWS_DIR    := build/views
-UNDRIVEN_DIR := $(VIEWS_DIR)/undriven
+VIEWS_DIR      := build/views
+COMMITTED_DIR  := views
+VIEW_MODES     := func shift
+VIEW_CORNERS   := SS FF
 
-.PHONY: views
+UNDRIVEN_DIR    = $(VIEWS_DIR)/undriven
+PORT_TIMING_DIR = $(VIEWS_DIR)/port_timing
+COMMITTED_VIEWS = $(DESIGN_NAME).lef \
+    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib))
+
+session_corner_SS := slow
+session_corner_FF := fast
+
+.PHONY: views views-update
 
 views: $(VIEWS_DIR)/done
 
@@ -14,43 +24,120 @@ views: $(VIEWS_DIR)/done
 # ------------------------------------------------------------------------------
 
 $(VIEWS_DIR)/inputs.sha: $(ROUTE_DIR)/done $(FINAL_DIR)/done FORCE | build
-	$(call stamp,$(foreach type,odb spef v gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
-	    $(SETTINGS) flow/views.mk flow/views.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
+	$(call stamp,$(foreach type,odb def spef v gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
+	    $(SETTINGS) flow/views.mk flow/views.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+
+# $(call view_session,CORNER,SDC,OUTPUTS,LOG): one router session on the
+# routed design.
+view_session = VIEW_CORNER=$(1) VIEW_SDC=$(2) FINAL_DIR=$(FINAL_DIR) $(3) \
+    $(call lay_out,flow/views.tcl) > $(4) 2>&1 || $(call failed,$(4))
+
+# $(call undriven,MODE): a mode's constraints without port drivers.
+define undriven
+	sed 's|constraints/$(DESIGN_NAME)_common.sdc|$(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc|' \
+	    constraints/$(DESIGN_NAME)_$(1).sdc > $(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc
+	grep -q '^source $(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc$$' $(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc
+
+endef
+
+# $(call model_session,MODE,CORNER): a mode's timing model at one corner.
+define model_session
+	$(call view_session,$(session_corner_$(2)),$(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc, \
+	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$(VIEWS_DIR)/$(1)_$(2).log)
+
+endef
+
+# $(call sdc_session,MODE): a mode's constraints, written out flat.
+define sdc_session
+	$(call view_session,slow,constraints/$(DESIGN_NAME)_$(1).sdc, \
+	    VIEW_CONSTRAINTS=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc,$(VIEWS_DIR)/$(1)_sdc.log)
+
+endef
+
+# $(call port_timing,MODE,CORNER,ROLE,INPUTS): port slacks of the routed
+# design (flat) or of its model (model), one timer session each.
+define port_timing
+	PORT_CORNER=$(2) PORT_SDC=$(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc PORT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	    PORT_OUT=$(PORT_TIMING_DIR)/$(3)_$(1)_$(2).txt $(4) $(OPENROAD) -threads $(NUM_CORES) -exit -no_init \
+	    scripts/port_timing.tcl > $(PORT_TIMING_DIR)/$(3)_$(1)_$(2).log 2>&1 \
+	    || $(call failed,$(PORT_TIMING_DIR)/$(3)_$(1)_$(2).log)
+
+endef
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
-# $(call view_session,CORNER,SDC,OUTPUTS,LOG): one session on the routed design.
-view_session = VIEW_CORNER=$(1) VIEW_SDC=$(2) FINAL_DIR=$(FINAL_DIR) $(3) \
-    $(call lay_out,flow/views.tcl) > $(4) 2>&1 || $(call failed,$(4))
-
-# The timing models are written from a copy of the functional constraints
-# without port drivers, because the model adds the clock port's driver to
-# every arc. The grep lines fail the stage if the copy still has a driver or
-# does not source the undriven common file.
+# The timing models are written from copies of the mode constraints without
+# port drivers, because the model adds the clock port's driver to every arc.
 #
 # The constraints for the chip keep the drivers. They are written at the slow
 # corner, where the port budgets are measured, so that each port's reference
-# register is a named pin of this layout.
+# register is a named pin of this layout. write_sdc expands every sourced file
+# and procedure into plain commands, and the grep line fails the stage if one
+# still reads a file.
+#
+# Each view is then checked against the routed design, its port timing in a
+# flat timer session of each mode and corner.
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	rm -f $@
-	mkdir -p $(UNDRIVEN_DIR)
+	mkdir -p $(UNDRIVEN_DIR) $(PORT_TIMING_DIR)
 	sed '/^set_driving_cell/d' constraints/$(DESIGN_NAME)_common.sdc > $(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc
-	sed 's|constraints/$(DESIGN_NAME)_common.sdc|$(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc|' \
-	    constraints/$(DESIGN_NAME)_func.sdc > $(UNDRIVEN_DIR)/$(DESIGN_NAME)_func.sdc
+	$(foreach mode,$(VIEW_MODES),$(call undriven,$(mode)))
 	! grep -n set_driving_cell $(UNDRIVEN_DIR)/*.sdc
-	grep -q '^source $(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc$$' $(UNDRIVEN_DIR)/$(DESIGN_NAME)_func.sdc
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_session,$(mode),$(corner))))
 	$(call view_session,slow,$(UNDRIVEN_DIR)/$(DESIGN_NAME)_func.sdc, \
-	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef,$(VIEWS_DIR)/SS.log)
-	$(call view_session,fast,$(UNDRIVEN_DIR)/$(DESIGN_NAME)_func.sdc, \
-	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib,$(VIEWS_DIR)/FF.log)
-	for mode in func shift; do \
-	    $(call view_session,slow,constraints/$(DESIGN_NAME)_$$mode.sdc, \
-	        VIEW_CONSTRAINTS=$(VIEWS_DIR)/$(DESIGN_NAME)_$$mode.sdc,$(VIEWS_DIR)/$$mode.log); \
-	done
+	    VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef,$(VIEWS_DIR)/lef.log)
+	$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode)))
+	! grep -n -E '^\s*source\b|^[^#]*(/opt/|\.sdc\b|\.tcl\b|::env)' $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 	cp $(foreach type,gds v spef,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(VIEWS_DIR)/
-	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) $(OPENROAD) -exit -no_init scripts/views_check.tcl \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	    $(call port_timing,$(mode),$(corner),flat,PORT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
+	    $(call port_timing,$(mode),$(corner),model,PORT_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib PORT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef)))
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init scripts/views_check.tcl \
 	    > $(VIEWS_DIR)/check.log 2>&1 || $(call failed,$(VIEWS_DIR)/check.log)
 	grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_DIR)/check.log
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models are kept under views/ for the chip. The
+# sign-off's rebuilt check holds them to the ones built here, so they are
+# copied after every change of the layout.
+views-update: $(VIEWS_DIR)/done
+	mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
+	cd $(COMMITTED_DIR) && ls $(COMMITTED_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Check on broken views
+# ------------------------------------------------------------------------------
+
+# Copies of the built views are broken by the edits of one test case, and the
+# check must then fail with exactly the failures that the case lists.
+BAD_VIEWS_DIR = $(VIEWS_DIR)/bad
+BAD_CASE     := tests/cases/views_bad
+
+.PHONY: views-test
+
+views-test: $(VIEWS_DIR)/done
+	rm -rf $(BAD_VIEWS_DIR)
+	mkdir -p $(BAD_VIEWS_DIR)/port_timing
+	ln -s $(abspath $(wildcard $(addprefix $(VIEWS_DIR)/,*.lef *.lib *.sdc *.v))) $(BAD_VIEWS_DIR)/
+	ln -s $(abspath $(wildcard $(PORT_TIMING_DIR)/*.txt)) $(BAD_VIEWS_DIR)/port_timing/
+	grep -v '^#' $(BAD_CASE)/edits.txt | while read edit file; do \
+	    rm $(BAD_VIEWS_DIR)/$$file; \
+	    sed -f $(BAD_CASE)/$$edit $(VIEWS_DIR)/$$file > $(BAD_VIEWS_DIR)/$$file; \
+	    ! cmp -s $(VIEWS_DIR)/$$file $(BAD_VIEWS_DIR)/$$file || { echo "$$edit left $$file unchanged"; exit 1; }; \
+	done
+	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init \
+	    scripts/views_check.tcl > $(BAD_VIEWS_DIR)/check.log 2>&1; test $$? -eq 1 || $(call failed,$(BAD_VIEWS_DIR)/check.log)
+	grep '^FAIL' $(BAD_VIEWS_DIR)/check.log | cut -c6-39 | sed 's/ *$$//' \
+	    | diff <(grep -v '^#' $(BAD_CASE)/failures.txt) -
+	@echo "views-test: the check failed on exactly the broken views"

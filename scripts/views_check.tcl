@@ -1,15 +1,24 @@
 # ==============================================================================
-# views_check.tcl : pins, size and timing arcs of the block's views
+# views_check.tcl : hand-off views held to the routed design
 # ==============================================================================
 
 # Run as: openroad -exit -no_init scripts/views_check.tcl with VIEWS_DIR set to
-# the views' folder and FINAL_DIR to the routed design's. Prints one line a
-# check and ends with "N passed, N failed"; exits 1 on any failure.
+# the views' folder, FINAL_DIR to the routed design's and VIEW_MODES to the
+# modes. Prints one line a check and ends with "N passed, N failed"; exits 1
+# on any failure.
 
 set platform_dir $::env(PLATFORM_DIR)
 set design       $::env(DESIGN_NAME)
 set views        $::env(VIEWS_DIR)
 set final        $::env(FINAL_DIR)
+set modes        $::env(VIEW_MODES)
+set corners      {SS FF}
+
+# A model's port slack, in ps, may lie this far above the routed design's
+# (optimistic) or below it (pessimistic). Optimism hides misses at the chip,
+# so it is held to rounding. Pessimism only costs the chip margin.
+set optimism_limit  2.0
+set pessimism_limit 15.0
 
 set passed 0
 set failed 0
@@ -18,10 +27,10 @@ proc judge {name ok detail} {
     global passed failed
     if {$ok} {
         incr passed
-        puts [format "PASS %-28s %s" $name $detail]
+        puts [format "PASS %-34s %s" $name $detail]
     } else {
         incr failed
-        puts [format "FAIL %-28s %s" $name $detail]
+        puts [format "FAIL %-34s %s" $name $detail]
     }
 }
 
@@ -30,14 +39,15 @@ proc listing {label items} {
     if {![llength $items]} {
         return ""
     }
-    return "; [string trim "$label [lrange [lsort -dictionary $items] 0 4]"]"
+    return "; [string trim "$label [join [lrange [lsort -dictionary $items] 0 4]]"]"
 }
 
 # ------------------------------------------------------------------------------
-# Ports and die of the routed design
+# Ports of the netlist
 # ------------------------------------------------------------------------------
 
 set ports {}
+set buses {}
 set file [open $views/$design.v]
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*(wire|endmodule)\M} $line]} {
@@ -47,6 +57,7 @@ while {[gets $file line] >= 0} {
         if {$msb eq ""} {
             dict set ports $name $direction
         } else {
+            dict set buses $name [expr {max($msb, $lsb) + 1}]
             for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
                 dict set ports "$name\[$bit\]" $direction
             }
@@ -58,16 +69,62 @@ if {![dict size $ports]} {
     error "no port declarations found in $views/$design.v"
 }
 
+# ------------------------------------------------------------------------------
+# Die and pins of the routed design
+# ------------------------------------------------------------------------------
+
+# Pin shapes in nm as {layer xmin ymin xmax ymax}, from the PINS section. Only
+# pins placed without rotation (N) occur in this layout; any other
+# orientation stops the check.
+proc def_shapes {boxes x y orient} {
+    if {$orient ne "N"} {
+        error "pin placed with orientation $orient"
+    }
+    return [lmap box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }]
+}
+
+set def_pins {}
 set file [open $final/$design.def]
+set in_pins 0
 while {[gets $file line] >= 0} {
-    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
-    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+    if {!$in_pins} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_x0 die_y0 die_x1 die_y1
+        if {[regexp {^PINS \d+} $line]} {
+            set in_pins 1
+        }
+        continue
+    }
+    if {[regexp {^END PINS} $line]} {
         break
+    }
+    if {[regexp {^\s*- (\S+) } $line -> name]} {
+        dict set def_pins $name {}
+        set boxes {}
+    } elseif {[regexp {^\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+        dict set def_pins $name [concat [dict get $def_pins $name] [def_shapes $boxes $x $y $orient]]
+        set boxes {}
     }
 }
 close $file
-set die_width  [expr {($x1 - $x0) / double($def_units)}]
-set die_height [expr {($y1 - $y0) / double($def_units)}]
+if {!$in_pins || ![dict size $def_pins]} {
+    error "no pins found in $final/$design.def"
+}
+
+set scale [expr {1000.0 / $def_units}]
+set die_width  [expr {($die_x1 - $die_x0) * $scale / 1000}]
+set die_height [expr {($die_y1 - $die_y0) * $scale / 1000}]
+dict for {name shapes} $def_pins {
+    dict set def_pins $name [lsort [lmap shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}]
+    }]]
+}
 
 # ------------------------------------------------------------------------------
 # Abstract
@@ -78,54 +135,72 @@ read_lef $views/$design.lef
 
 set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+    error "no macro $design in $views/$design.lef"
+}
 set width  [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
 judge "lef size" [expr {abs($width - $die_width) < 1e-3 && abs($height - $die_height) < 1e-3}] \
     "$width x $height um, die $die_width x $die_height um"
 
-# Each signal pin lies on one edge, on that edge's pin layer.
+proc nm {value} {
+    return [expr {round($value * 1000.0 / $::dbu)}]
+}
+
+proc lef_shapes {mterm} {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend shapes [list [[$box getTechLayer] getName] [nm [$box xMin]] [nm [$box yMin]] \
+                [nm [$box xMax]] [nm [$box yMax]]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Each signal pin lies on one edge, on that edge's pin layer, with the shape
+# that it has in the routed design.
 set edge_layer [dict create west $::env(IO_PLACER_H) east $::env(IO_PLACER_H) \
     south $::env(IO_PLACER_V) north $::env(IO_PLACER_V)]
 set lef_ports {}
+set lef_shapes {}
 set misplaced {}
 set turned    {}
 set supply    {}
-set supply_layers {}
+set north     {}
 array set on_edge {west 0 east 0 south 0 north 0}
-set right [$master getWidth]
-set top   [$master getHeight]
+set right [nm [$master getWidth]]
+set top   [nm [$master getHeight]]
 
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
+    set shapes [lef_shapes $mterm]
+    dict set lef_shapes $name $shapes
     if {[$mterm getSigType] in {POWER GROUND}} {
         dict set supply $name [$mterm getSigType]
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                dict lappend supply_layers $name [[$box getTechLayer] getName]
-            }
-        }
         continue
     }
     dict set lef_ports $name [string tolower [$mterm getIoType]]
     set edges {}
-    set layers {}
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend layers [[$box getTechLayer] getName]
-            if {[$box xMin] == 0}      { lappend edges west }
-            if {[$box xMax] == $right} { lappend edges east }
-            if {[$box yMin] == 0}      { lappend edges south }
-            if {[$box yMax] == $top}   { lappend edges north }
-        }
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$x0 == 0}      { lappend edges west }
+        if {$x1 == $right} { lappend edges east }
+        if {$y0 == 0}      { lappend edges south }
+        if {$y1 == $top}   { lappend edges north }
     }
     set edges [lsort -unique $edges]
+    set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
     if {[llength $edges] != 1} {
         lappend misplaced $name
-    } elseif {[lsort -unique $layers] ne [dict get $edge_layer $edges]} {
+    } elseif {$layers ne [dict get $edge_layer $edges]} {
         lappend turned $name
     } else {
         incr on_edge($edges)
+        if {$edges eq "north"} {
+            lappend north [list [lindex $shapes 0 1] $name]
+        }
     }
 }
 
@@ -152,13 +227,72 @@ judge "lef pins on edges" [expr {![llength $misplaced] && ![llength $turned]}] \
     "north $on_edge(north), west $on_edge(west), south $on_edge(south),\
      east $on_edge(east)[listing "off an edge" $misplaced][listing "wrong layer" $turned]"
 
+set moved  {}
+set absent {}
+dict for {name shapes} $def_pins {
+    if {![dict exists $lef_shapes $name]} {
+        lappend absent $name
+    } elseif {[dict get $lef_shapes $name] ne $shapes} {
+        lappend moved $name
+    }
+}
+set equal [expr {[dict size $def_pins] - [llength $moved] - [llength $absent]}]
+judge "lef pins as in def" [expr {$equal == [dict size $def_pins] && $equal == [dict size $lef_shapes]}] \
+    "$equal of [dict size $def_pins] pins with equal shapes, [dict size $lef_shapes] in the lef[listing moved $moved][listing "not in lef" $absent]"
+
+# The north edge carries the tap in bit order from the west, then the
+# coefficient fields in their order, each in ascending bits.
+set sequence {}
+foreach bus {tap_data coef_delay coef_taps coef_gain coef_phase} {
+    if {![dict exists $buses $bus]} {
+        error "no bus $bus in $views/$design.v"
+    }
+    for {set bit 0} {$bit < [dict get $buses $bus]} {incr bit} {
+        lappend sequence "$bus\[$bit\]"
+    }
+}
+lappend sequence coef_valid
+set placed {}
+foreach item [lsort -integer -index 0 $north] {
+    if {[lindex $item 1] in $sequence} {
+        lappend placed [lindex $item 1]
+    }
+}
+set first_wrong [lsearch -exact [lmap want $sequence have $placed {expr {$want eq $have}}] 0]
+judge "lef north order" [expr {$placed eq $sequence}] \
+    "[llength $placed] of [llength $sequence] tap and coefficient pins from the west[expr {$placed eq $sequence ? "" :
+        "; [lindex $placed $first_wrong] where [lindex $sequence $first_wrong] belongs"}]"
+
 set top_layer $::env(PDN_TOP_LAYER)
 foreach {net type} {VDD POWER VSS GROUND} {
-    set layers [expr {[dict exists $supply_layers $net] ? [dict get $supply_layers $net] : {}}]
+    set shapes [expr {[dict exists $lef_shapes $net] ? [dict get $lef_shapes $net] : {}}]
+    set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+    set same [expr {[dict exists $def_pins $net] && [dict get $def_pins $net] eq $shapes}]
     set ok [expr {[dict exists $supply $net] && [dict get $supply $net] eq $type &&
-        [llength $layers] && [lsort -unique $layers] eq $top_layer}]
-    judge "lef supply $net" $ok "[llength $layers] shapes on [lsort -unique $layers]"
+        [llength $shapes] && $layers eq $top_layer && $same}]
+    judge "lef supply $net" $ok "[llength $shapes] straps on $layers,\
+        [expr {$same ? "as" : "unlike"}] the def's [llength [expr {[dict exists $def_pins $net] ? [dict get $def_pins $net] : {}}]]"
 }
+
+# Every metal that the block uses, from M1 to the top of the supply mesh, is
+# blocked over the whole die.
+set blocked {}
+foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [nm [$box xMin]] <= 0 && [nm [$box yMin]] <= 0 &&
+        [nm [$box xMax]] >= $right && [nm [$box yMax]] >= $top} {
+        lappend blocked [$layer getName]
+    }
+}
+set open_layers {}
+set top_number [string range $top_layer 1 end]
+for {set number 1} {$number <= $top_number} {incr number} {
+    if {"M$number" ni $blocked} {
+        lappend open_layers M$number
+    }
+}
+judge "lef obstructions" [expr {![llength $open_layers]}] \
+    "M1 to $top_layer blocked over the die[listing open $open_layers]"
 
 # ------------------------------------------------------------------------------
 # Timing models
@@ -210,12 +344,14 @@ proc model_arcs {path} {
     return $found
 }
 
-# The functional mode holds these ports by case analysis, so the models give
-# them no arcs.
-set held {scan_clk scan_en test_mode scan_out*}
+# Case analysis holds these ports in each mode, so the models give them no
+# arcs.
+set held [dict create \
+    func  {scan_clk scan_en test_mode scan_out*} \
+    shift {clk_smp clk_mgmt scan_en test_mode}]
 
-proc is_held {name} {
-    foreach pattern $::held {
+proc is_held {mode name} {
+    foreach pattern [dict get $::held $mode] {
         if {[string match $pattern $name]} {
             return 1
         }
@@ -223,89 +359,218 @@ proc is_held {name} {
     return 0
 }
 
-foreach corner {SS FF} {
-    set path $views/${design}_$corner.lib
-    set ok [expr {![catch {read_liberty $path} message]}]
-    judge "liberty $corner reads" $ok [expr {$ok ? [file tail $path] : $message}]
-    if {!$ok} {
-        continue
-    }
+# Every model names the same cell, so the timer warns of each pin that it
+# can't match across the libraries.
+suppress_message STA 1111
 
-    set cell [get_lib_cells ${design}_$corner/$design]
-    set lib_ports {}
-    foreach pin [get_lib_pins -of_objects $cell] {
-        dict set lib_ports [get_name $pin] [get_property $pin direction]
-    }
-    set missing {}
-    set flipped {}
-    dict for {name direction} $ports {
-        if {![dict exists $lib_ports $name]} {
-            lappend missing $name
-        } elseif {[dict get $lib_ports $name] ne $direction} {
-            lappend flipped $name
-        }
-    }
-    set extra {}
-    dict for {name direction} $lib_ports {
-        if {![dict exists $ports $name] && ![llength [dict filter $ports key "$name\\\[*"]]} {
-            lappend extra $name
-        }
-    }
-    judge "liberty $corner ports" [expr {![llength $missing] && ![llength $extra]}] \
-        "[expr {[dict size $ports] - [llength $missing]}] of [dict size $ports] ports[listing missing $missing][listing extra $extra]"
-    judge "liberty $corner directions" [expr {![llength $flipped]}] "[llength $flipped] differ[listing "" $flipped]"
-
-    set arcs($corner) [model_arcs $path]
-    set bare {}
-    set counts {setup 0 hold 0 output 0}
-    dict for {name direction} $ports {
-        if {[is_held $name] || ![dict exists $arcs($corner) $name] || [dict get $arcs($corner) $name clock]} {
+foreach mode $modes {
+    foreach corner $corners {
+        set label "liberty $mode $corner"
+        set path $views/${design}_${mode}_$corner.lib
+        set ok [expr {![catch {read_liberty $path} message]}]
+        judge "$label reads" $ok [expr {$ok ? [file tail $path] : $message}]
+        if {!$ok} {
             continue
         }
-        set types [lmap arc [dict get $arcs($corner) $name arcs] {lindex $arc 1}]
-        if {$direction eq "output"} {
-            set needed rising_edge
-            dict incr counts output
-        } else {
-            set needed setup_rising
-            dict incr counts setup
-            if {"hold_rising" in $types} {
-                dict incr counts hold
+
+        set cell [get_lib_cells ${design}_${mode}_$corner/$design]
+        set lib_ports {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+            dict set lib_ports [get_name $pin] [get_property $pin direction]
+        }
+        set missing {}
+        set flipped {}
+        dict for {name direction} $ports {
+            if {![dict exists $lib_ports $name]} {
+                lappend missing $name
+            } elseif {[dict get $lib_ports $name] ne $direction} {
+                lappend flipped $name
             }
         }
-        if {$needed ni $types} {
-            lappend bare $name
+        set extra {}
+        dict for {name direction} $lib_ports {
+            if {![dict exists $ports $name] && ![dict exists $buses $name]} {
+                lappend extra $name
+            }
         }
-    }
-    judge "liberty $corner arcs" [expr {![llength $bare]}] \
-        "[dict get $counts setup] inputs with setup, [dict get $counts hold] with hold,\
-         [dict get $counts output] clocked outputs[listing "no arc" $bare]"
-}
+        judge "$label ports" [expr {![llength $missing] && ![llength $extra]}] \
+            "[expr {[dict size $ports] - [llength $missing]}] of [dict size $ports] ports[listing missing $missing][listing extra $extra]"
+        judge "$label directions" [expr {![llength $flipped]}] "[llength $flipped] differ[listing "" $flipped]"
 
-# Slow figures in the fast model are the known failure of writing both
-# corners in one session.
-if {[info exists arcs(SS)] && [info exists arcs(FF)]} {
-    set slower {}
-    set ratios {}
-    dict for {name fields} $arcs(SS) {
-        foreach key {late latency period} {
-            if {[dict exists $fields $key] && [dict exists $arcs(FF) $name $key]} {
-                set slow [dict get $fields $key]
-                set fast [dict get $arcs(FF) $name $key]
-                lappend ratios [expr {$fast / $slow}]
-                if {$fast >= $slow} {
-                    lappend slower $name
+        set arcs($mode,$corner) [model_arcs $path]
+        set bare {}
+        set counts {setup 0 hold 0 output 0}
+        dict for {name direction} $ports {
+            if {[is_held $mode $name] || ![dict exists $arcs($mode,$corner) $name] ||
+                [dict get $arcs($mode,$corner) $name clock]} {
+                continue
+            }
+            set types [lmap arc [dict get $arcs($mode,$corner) $name arcs] {lindex $arc 1}]
+            if {$direction eq "output"} {
+                set needed rising_edge
+                dict incr counts output
+            } else {
+                set needed setup_rising
+                dict incr counts setup
+                if {"hold_rising" in $types} {
+                    dict incr counts hold
+                }
+            }
+            if {$needed ni $types} {
+                lappend bare $name
+            }
+        }
+        judge "$label arcs" [expr {![llength $bare]}] \
+            "[dict get $counts setup] inputs with setup, [dict get $counts hold] with hold,\
+             [dict get $counts output] clocked outputs[listing "no arc" $bare]"
+    }
+
+    # Slow figures in the fast model are the known failure of writing both
+    # corners in one session.
+    if {[info exists arcs($mode,SS)] && [info exists arcs($mode,FF)]} {
+        set slower {}
+        set ratios {}
+        dict for {name fields} $arcs($mode,SS) {
+            foreach key {late latency period} {
+                if {[dict exists $fields $key] && [dict exists $arcs($mode,FF) $name $key]} {
+                    set slow [dict get $fields $key]
+                    set fast [dict get $arcs($mode,FF) $name $key]
+                    lappend ratios [expr {$fast / $slow}]
+                    if {$fast >= $slow} {
+                        lappend slower $name
+                    }
                 }
             }
         }
+        set ratios [lsort -real $ratios]
+        judge "liberty $mode FF faster than SS" [expr {[llength $ratios] && ![llength $slower]}] \
+            [format "%d arcs, FF/SS %.2f to %.2f%s" [llength $ratios] \
+                [lindex $ratios 0] [lindex $ratios end] [listing "not faster" $slower]]
+    } else {
+        judge "liberty $mode FF faster than SS" 0 "a model is missing"
     }
-    set ratios [lsort -real $ratios]
-    judge "liberty FF faster than SS" [expr {[llength $ratios] && ![llength $slower]}] \
-        [format "%d arcs, FF/SS %.2f to %.2f%s" [llength $ratios] \
-            [lindex $ratios 0] [lindex $ratios end] [listing "not faster" $slower]]
-} else {
-    judge "liberty FF faster than SS" 0 "a model is missing"
 }
+
+# ------------------------------------------------------------------------------
+# Model timing against the routed design
+# ------------------------------------------------------------------------------
+
+# Each port's worst setup and hold slack, timed once on the routed design
+# with its parasitics and once on the model alone, with the same constraints
+# (scripts/port_timing.tcl). Lines are "port setup hold kind", with "-" where
+# the port has no path. Inputs of the kind bounded end on a set_max_delay,
+# which the model's setup arcs can't represent, so only their hold is
+# compared.
+proc port_slacks {path} {
+    set found {}
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+) (-|-?[0-9.]+) (-|-?[0-9.]+) (held|bounded|clocked|-)$} $line -> name setup hold kind]} {
+            error "$path: unreadable line '$line'"
+        }
+        dict set found $name [list $setup $hold $kind]
+    }
+    close $file
+    if {![dict size $found]} {
+        error "$path holds no ports"
+    }
+    return $found
+}
+
+foreach mode $modes {
+    foreach corner $corners {
+        set flat  [port_slacks $views/port_timing/flat_${mode}_$corner.txt]
+        set model [port_slacks $views/port_timing/model_${mode}_$corner.txt]
+        foreach {index check} {0 setup 1 hold} {
+            set compared 0
+            set bounded {}
+            set low  0.0
+            set high 0.0
+            set off {}
+            set one_sided {}
+            dict for {name slacks} $flat {
+                set routed [lindex $slacks $index]
+                set modeled "-"
+                set kind "-"
+                if {[dict exists $model $name]} {
+                    lassign [dict get $model $name] model_setup model_hold kind
+                    set modeled [expr {$index ? $model_hold : $model_setup}]
+                }
+                if {$routed eq "-" && $modeled eq "-"} {
+                    continue
+                }
+                if {$check eq "setup" && $kind eq "bounded"} {
+                    lappend bounded $name
+                    continue
+                }
+                if {$routed eq "-" || $modeled eq "-"} {
+                    lappend one_sided $name
+                    continue
+                }
+                set difference [expr {$modeled - $routed}]
+                set low  [expr {min($low, $difference)}]
+                set high [expr {max($high, $difference)}]
+                if {$difference > $optimism_limit || -$difference > $pessimism_limit} {
+                    lappend off [list [expr {abs($difference)}] $name]
+                }
+                incr compared
+            }
+            set worst [lmap item [lrange [lsort -real -decreasing -index 0 $off] 0 4] {lindex $item 1}]
+            judge "timing $mode $corner $check" [expr {$compared && ![llength $off] && ![llength $one_sided]}] \
+                [format "%d ports, model minus routed %+.1f to %+.1f ps%s%s%s" $compared $low $high \
+                    [expr {[llength $bounded] ? ", [llength $bounded] bounded left out" : ""}] \
+                    [listing "off" $worst] [listing "one side only" $one_sided]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints and headers
+# ------------------------------------------------------------------------------
+
+# A hand-off SDC holds plain commands only: no sourced file, installation
+# path or environment variable.
+foreach mode $modes {
+    set path $views/${design}_$mode.sdc
+    set file [open $path]
+    set outside {}
+    set clocks 0
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {[regexp {^\s*#} $line]} {
+            continue
+        }
+        if {[regexp {^\s*source\M|/opt/|\.sdc\M|\.tcl\M|::env} $line]} {
+            lappend outside $number
+        }
+        if {[regexp {^\s*create_clock\M} $line]} {
+            incr clocks
+        }
+    }
+    close $file
+    judge "sdc $mode stands alone" [expr {$clocks && ![llength $outside]}] \
+        "$number lines, $clocks clocks[listing "outside reference on line" $outside]"
+}
+
+set unnamed {}
+set named {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend named ${design}_${mode}_$corner.lib
+    }
+}
+lappend named $design.lef
+foreach name $named {
+    set file [open $views/$name]
+    set head [read $file 400]
+    close $file
+    if {![string match "*$name : generated by flow/views.tcl*" $head] || [string match "*generated-by*" $head]} {
+        lappend unnamed $name
+    }
+}
+judge "views name their generator" [expr {![llength $unnamed]}] \
+    "[expr {[llength $named] - [llength $unnamed]}] of [llength $named] files[listing "not named" $unnamed]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -87,3 +87,17 @@ scheme = "qualified"
 from   = ["u_packet.u_in_fifo.store", "u_packet.u_out_fifo.store"]
 to     = ["u_packet.cmd_data", "u_packet.cmd_last", "u_packet.pkt_out_data", "u_packet.pkt_out_last"]
 reason = "FIFO words, read only behind the synchronized write pointer of the same FIFO"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The abstract and the four timing models under views/ are copies of those
+# that make views writes, renewed by make views-update.
+[[rebuilt]]
+committed = "views/merbabu_ske.lef"
+built     = "build/views/merbabu_ske.lef"
+
+[[rebuilt]]
+committed = "views/merbabu_ske_*.lib"
+built     = "build/views/merbabu_ske_*.lib"
