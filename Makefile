@@ -12,7 +12,9 @@ SHELL       := /bin/bash
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-SETTINGS    := flow/config.mk tools/tools.mk Makefile
+# The Makefile is left out of the stage stamps, so that a new check target
+# does not redo the layout. A change to a stage's own recipe needs make clean.
+SETTINGS    := flow/config.mk tools/tools.mk
 
 SYNTH_DIR     := build/synth
 FLOORPLAN_DIR := build/floorplan
