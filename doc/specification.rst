@@ -54,6 +54,7 @@ The main figures of the block are listed below.
    correlator lanes             ``LANES`` = 12, supported from 12 to 24 in steps of 4
    SRAM macros                  12, single-port, all on clk_smp
    standard cells               70,136 after synthesis (section 10)
+   placed instances             84,018 after routing, run r07 (section 10)
    starting utilization         52%, outline 2:1 with the long side north
    signal layers                M1 to M7
    static IR drop               2% of the supply on each rail
@@ -553,9 +554,11 @@ simulation flushes every chain.
 =======
 
 ``LANES`` is a parameter of the top, from 12 to 24 in steps of 4. It is set
-to 12, the smallest supported count and the one nearest the planned size of
+to 12, the smallest supported count and the one nearest the first estimate of
 about 50,000 placed standard cells (without fill, taps or decaps). Even at 12
-lanes the block is well above that size, as given below. The synthesis
+lanes the block is well above that estimate, as given below, so the planned
+size is corrected to the 84,000 placed instances of the first layout at 12
+lanes, and the own size figure holds each layout to within 10% of it. The synthesis
 figures come from ``make unit-cells``, and the placed count comes from the
 layout run at 12 lanes. Placement adds repair buffers, the clock tree and hold
 buffers, so the placed count is above the synthesis count. The locked cell
@@ -570,8 +573,9 @@ limit of 100,000 stays the ceiling.
    standard cells after synthesis                70,136
    standard-cell area after synthesis            10,447.6 um2
    SRAM macros                                   12, 12,544.3 um2
-   placed instances after routing                from the layout run at LANES = 12
-   planned size                                  50,000
+   placed instances after routing                84,018 (run r07)
+   planned size, first estimate                  50,000
+   planned size, corrected to run r07            84,000
    locked cell ceiling                           100,000
    ============================================= ==================================
 

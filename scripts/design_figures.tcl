@@ -60,7 +60,11 @@ foreach inst [$block getInsts] {
 set slvt_pct [expr {100.0 * $slvt / $placed}]
 puts "FIGURE placed_instances $placed"
 puts [format "FIGURE slvt_pct %.1f" $slvt_pct]
-judge placed_instances [expr {$placed <= 100000}] "$placed placed instances (planned 50,000, ceiling 100,000)"
+# The plan's size, corrected to the first layout at 12 lanes (specification,
+# section 10), with the locked ceiling above it.
+set planned 84000
+judge placed_instances [expr {abs($placed - $planned) <= 0.1 * $planned && $placed <= 100000}] \
+    "$placed placed instances (planned 84,000 within 10 %, ceiling 100,000)"
 judge slvt_share [expr {$slvt_pct <= 25.0}] [format "%.1f %% SLVT cells (at most 25 %%)" $slvt_pct]
 
 # ------------------------------------------------------------------------------
