@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=memories",

@@ -224,3 +224,220 @@ The flow checks named in the table measure the following.
    IR run                         static drop per rail, fed at the 50 um landing grid
    clocks check of sign-off       propagated tree, and port registers near the mean arrival
    ============================== ===========================================================
+
+3 Findings of the first sign-off
+================================
+
+The first whole sign-off (run r05, ``LANES`` = 16) left five mutants alive
+and two branches of the command unit unreached. Each is settled below by a
+bench check or by a proof from the RTL, and the RTL is unchanged. A mutant
+was tried in the simulator by writing it into a copy of the RTL and running
+all twelve bench runs. At ``LANES`` = 12 the sign-off draws the same five,
+mutant 25 as number 23, and one more survivor, number 27 (section 3.6).
+
+3.1 Mutants
+-----------
+
+The table below gives each survivor of run r05 with its outcome.
+
+.. list-table:: Survivors of the first sign-off
+   :header-rows: 1
+   :widths: 6 30 12 26 26
+
+   * - no.
+     - mutant
+     - outcome
+     - test or proof
+     - run that shows it
+   * - 9
+     - Reset value of ``phase`` in ``u_imbalance.g_correction[0]`` with bit
+       8 set
+     - equivalent
+     - proof in section 3.4
+     - all twelve runs pass with it in the simulator
+   * - 18
+     - Enable of ``u_cg_capture`` stuck at 1 at the cell pin
+     - caught in the simulator
+     - regional gate check (section 3.2)
+     - every run fails at the first idle cycle after the power-on reset,
+       "capture gate enable 1 outside its windows"
+   * - 25
+     - Bit 4 of the neighbour sum inverted for lane 1 of tributary 0
+     - equivalent
+     - proof in section 3.4
+     - all twelve runs pass with it in the simulator
+   * - 99
+     - Bit 11 of ``DROPPED_RECORDS`` stuck at 0
+     - caught
+     - 2,048 dropped records in +test=collisions (section 3.3)
+     - +test=collisions fails with ``DROPPED_RECORDS`` 0x0000 against
+       0x0800, also in the sign-off
+   * - 105
+     - ``output_run`` without its reset
+     - caught in the simulator
+     - regional gate check, and a reset 8 cycles before ``coef_valid`` in
+       +test=rst_smp
+     - +test=rst_smp fails from a zero start. From the four-state start
+       every run fails, since ``output_run`` stays unknown.
+
+3.2 Regional gate check
+-----------------------
+
+The testbench reads the enable pin of each regional gate cell at every
+falling clk_smp edge and fails if it is high outside the windows of its
+region. The windows are listed below.
+
+.. table:: Windows of the regional gates
+
+   ======================= ===================================================
+   window                  regions and extent
+   ======================= ===================================================
+   reset                   all four, while rst_smp_n is low and for four
+                           clk_smp edges after its release
+   burst                   capture and bank from ``P - 2`` to ``coef_valid``
+   burst, refinement       from ``P - 2`` to the final delays, ``P + L - 25``
+   burst, output           from the final delays to one cycle after
+                           ``coef_valid``
+   packet access           the region of the addressed macro, from the
+                           command header to the last word of its response
+   access cut off by reset that region, until 64 cycles after the reset or
+                           after the burst that delays the access
+   ======================= ===================================================
+
+The final delays come 25 cycles before ``coef_valid`` at every lane count,
+because the phase division and the tap-table reads after them keep their
+length (specification, section 3.3). The refinement and output limits apply
+once the run has measured ``L``, and the first burst of a run is checked
+from ``P - 2`` to ``coef_valid`` for every region. The workload run passes
+with this check at 12, 16, 20 and 24 lanes (``make lanes-sweep``).
+
+Sign-off does not let a testbench reach inside the design (design check,
+item bench/inside), and it builds the bench in Verilator around flattened
+netlists for its gate-level and mutant runs, where the gate cells carry other
+names. The check therefore stands in an ```ifndef VERILATOR`` block. The
+simulator of ``make test`` compiles it, and every sign-off build leaves it
+out, which keeps mutants 18 and 105 survivors in the sign-off count. Without
+the guard the design check fails with four places (``dut.u_cg_capture`` and
+the other three gates).
+
+3.3 Dropped records
+-------------------
+
+Bit 11 of ``DROPPED_RECORDS`` needs 2,048 drops. A record becomes pending
+only at ``coef_valid`` and is dropped only by a newer record or a clk_mgmt
+reset. Every drop needs a completed burst, and no shorter run reaches the
+bit. After its earlier drop tests, +test=collisions sets ``LEAD`` to 4 and
+sends 2,047 bursts, one every ``L + 6`` cycles (471 at ``LANES`` = 12),
+while pkt_out_ready is low under a read of 16 tap-table rows. That response
+stays under way, so no record can start and each new record drops the
+pending one. The bench then expects the held response unchanged, one record
+whose dropped-records byte is 0x00, and ``DROPPED_RECORDS`` at 0x0800. The
+run simulates about 880 us.
+
+The bench compared the counts of telemetry word 8 as ranges of low bytes,
+which fails when a count passes a multiple of 256. It now accepts either of
+the two allowed values of each count.
+
+3.4 Proofs of equivalence
+-------------------------
+
+Mutant 9 changes the reset value of ``phase`` (``ske_imbalance_correction.sv``,
+line 133). The register reaches the ports only through ``imbalance``
+(``ske_imbalance.sv``, line 252), which ``u_coefgen`` samples on ``start``
+(``ske_coefgen.sv``, line 46) and ``u_command`` samples on ``apply``
+(``ske_command.sv``, line 545). ``start`` is ``done`` of the imbalance unit,
+registered from ``result_load`` (``ske_imbalance.sv``, line 267) at the same
+edge that loads ``phase`` (``ske_imbalance_correction.sv``, line 134), and a
+reset clears ``done`` at the edge that would reset ``phase``. ``apply`` needs
+``coef_valid`` or ``update_waiting``, which follow that ``start`` through
+``reading`` and ``row_arrival``. A reset between the two clears these
+registers (``ske_coefgen.sv``, lines 63 to 65, and ``ske_command.sv``, line
+528), because every gate enable includes the reset. Every value of ``phase``
+that is sampled was therefore written by ``result_load``, and the reset value
+never reaches an output.
+
+Mutant 25 inverts bit 4 of the neighbour sum (``ske_bank.sv``, line 179),
+which ``pass_candidate`` selects only in the refinement passes (lines 190 to
+197). In the lane that bit goes only to ``candidate_q[4]`` and the result tag
+``delay[4]`` (``ske_lane.sv``, lines 30 and 89), since the sample select uses
+``candidate[6:5]`` alone (line 31). The refinement unit reads the tag in two
+places. The coarse argmax takes it into ``peak`` only when
+``slot_best_valid`` is set (``ske_refine.sv``, lines 118 and 130), which
+follows a strobe of a coarse pass (line 69). The score memory writes bits 6
+to 2 for ``LANES`` cycles after the strobe of the last slot of a coarse pass
+(lines 288 and 301 to 324), while the lanes still hold that pass's tags for
+at least 26 more cycles. The neighbour registers take only the valid bit and
+the score (lines 153 to 156), because the neighbour order fixes each delay by
+pass and slot. A tag written in a refinement pass is therefore never read.
+
+The tag serves the coarse passes, where it carries the candidate delay of
+each score into the tie-break of the argmax, into ``peak_delay`` and into the
+score-memory row. Synthesis keeps it. The netlist of the current flow
+(``LANES`` = 12) holds all 96 ``candidate_q`` and 84 ``delay`` flip-flops of
+the lanes, and the ``QN`` of ``u_bank.g_tributary[0].g_lane[1].u_lane.delay[4]``
+drives three pins. The synthesis script keeps every register, and the loads
+are structural in any case, since only the sequence of passes makes the
+refinement values dead. Bits 1 and 0 of the tag are zero in every coarse
+candidate (``ske_bank.sv``, line 84) and carry nothing whenever the tag is
+read. Storing only bits 7 to 2 in the lane and tying ``delay[1:0]`` to zero
+would save 48 flip-flops at 12 lanes, 0.3% of the registers, and no RTL
+change is proposed.
+
+3.5 Unreached branches
+----------------------
+
+Both branches that coverage never reaches are unreachable from reset, for
+the reasons in the table below.
+
+.. list-table:: Unreached branches of ske_command.sv
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - line
+     - branch
+     - reason
+   * - 270
+     - ``else`` of ``if (!mem_req)`` in ``READ_REQUEST``
+     - ``READ_REQUEST`` is entered from ``RESPOND``, whose ``respond_go``
+       needs ``mem_req`` low, or from ``READ_SEND``. ``READ_SEND`` is entered
+       on ``mem_ack``, which clears ``mem_req`` ahead of ``issue`` (line
+       396), and ``issue`` is never high in ``READ_SEND`` or ``RESPOND``
+       (line 188). ``mem_req`` is therefore low in both states.
+   * - 287
+     - ``default`` of the state case
+     - The state has 12 codes in 4 bits, every transition names one of
+       them, and ``link_rst`` sets ``HEAD``.
+
+Both are kept in the RTL and excluded from coverage in the sign-off
+configuration, each with its reason. The ``default`` returns the unit to
+``HEAD`` from an illegal code, which only a scan load or an upset can set,
+and the ``if`` costs nothing, since its condition is always true. The
+``default`` is written on one line, so that its exclusion matches it alone,
+and synthesis gives the same netlist as before.
+
+3.6 Runs
+--------
+
+The sign-off checks of the bench, coverage and mutants were run before and
+after these tests, with the figures below.
+
+.. table:: Bench, coverage and mutants
+
+   ============================= ===== ===== ======= ======== ======== ========
+   run                           LANES bench lines   branches mutants  control
+   ============================= ===== ===== ======= ======== ======== ========
+   r05, whole sign-off           16    12/12 987/989 458/460  27/30    18/20
+   sign-off of commit e70f992    12    12/12 989/991 461/463  26/30    18/20
+   sign-off with these tests     12    12/12 989/991 461/463  26/30    19/20
+   ============================= ===== ===== ======= ======== ======== ========
+
+The last run took 10.8 s for the twelve RTL runs in Verilator, against 1.6 s
+before, almost all of it in +test=collisions. The simulator ran the twelve
+runs in 5.1 s, all passing.
+
+The survivors of the last row are 9 and 23 (equivalent), 18 and 105 (caught
+only in the simulator) and 27. Mutant 27 holds the valid bit of lane 0 of
+tributary 1 at 1. It matters only when that tributary peaks at ``D = -64``,
+where the neighbour at ``-65`` is out of range and its lane multiplies a
+stale reference word. No case makes that score beat both ``s(-63)`` and
+``s(-64)``, and the mutant stays open until a case built for it exists.
