@@ -101,3 +101,17 @@ built     = "build/views/merbabu_ske.lef"
 [[rebuilt]]
 committed = "views/merbabu_ske_*.lib"
 built     = "build/views/merbabu_ske_*.lib"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ske_command"
+text   = ["if (!mem_req) begin"]
+reason = "mem_req is low in READ_REQUEST, which is entered only from RESPOND, whose respond_go needs mem_req low, or from READ_SEND, entered on mem_ack, which clears mem_req"
+
+[[coverage.exclude]]
+module = "ske_command"
+text   = ["default: state <= HEAD;"]
+reason = "every transition names one of the twelve state codes and link_rst sets HEAD; the default only recovers from a code set by a scan load or an upset"
