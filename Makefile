@@ -174,11 +174,14 @@ pictures: $(FINAL_DIR)/done
 
 # The whole block to GDS and views, then the sign-off command and the
 # project's own checks of the targets that it does not measure. Every step
-# runs; the target fails if any of them failed.
+# runs; the target fails if any of them failed. SIGNOFF_FLAGS passes
+# --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: gds views
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) ir-sources-check || status=1; \
 	SKE_DEF=build/final/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
