@@ -1,0 +1,17 @@
+name,figure,value
+merbabu_ske,bench_coef_latency_cycles,465
+merbabu_ske,bench_cycles_per_burst,1024
+merbabu_ske,cell_area_um2,12824.5
+merbabu_ske,core_area_um2,47220.9
+merbabu_ske,die_area_um2,49231.1
+merbabu_ske,die_aspect_ratio,1.97333
+merbabu_ske,excepted_endpoints,210
+merbabu_ske,exceptions,15
+merbabu_ske,hold_slack_ns,0.008653
+merbabu_ske,max_delays_ns,0.8889
+merbabu_ske,period_ns,0.8889
+merbabu_ske,power_mw,46.3755
+merbabu_ske,setup_slack_ns,0.039075
+merbabu_ske,synth_cells,70136
+merbabu_ske,timed_endpoints,72836
+merbabu_ske,wire_length_um,685963
