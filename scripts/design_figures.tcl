@@ -17,6 +17,7 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_128x64} {
 read_def $::env(SKE_DEF)
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
 
@@ -46,6 +47,7 @@ proc is_sequential {master} {
 # Fill, decap and tap cells are not counted, macros are.
 set placed 0
 set slvt 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -53,12 +55,16 @@ foreach inst [$block getInsts] {
         continue
     }
     incr placed
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
     if {[string match "*_ASAP7_75t_SL" $name]} {
         incr slvt
     }
 }
 set slvt_pct [expr {100.0 * $slvt / $placed}]
 puts "FIGURE placed_instances $placed"
+puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
 puts [format "FIGURE slvt_pct %.1f" $slvt_pct]
 # The plan's size, corrected to the first layout at 12 lanes (specification,
 # section 10), with the locked ceiling above it.
