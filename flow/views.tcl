@@ -86,9 +86,20 @@ if {[info exists ::env(VIEW_LIB)]} {
 }
 
 # Every layer from M1 to M9 carries signal wires or the supply mesh, so each
-# one is blocked over the whole block.
+# one is blocked over the whole block. The writer gives the block no
+# SYMMETRY, which would bar the chip's MY placements, so the mirror about the
+# y axis is declared after SIZE.
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    set file [open $::env(VIEW_LEF)]
+    set text [read $file]
+    close $file
+    if {[regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SYMMETRY Y ;\n" text] != 1} {
+        error "no SIZE line in $::env(VIEW_LEF)"
+    }
+    set file [open $::env(VIEW_LEF) w]
+    puts -nonewline $file $text
+    close $file
     put_banner $::env(VIEW_LEF) "#" "#" ""
 }
 
