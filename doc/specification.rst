@@ -535,15 +535,15 @@ block's 2%, and the chip budget must leave room for it.
 9 Test
 ======
 
-Every flip-flop but the four reset synchronizers is a scan flip-flop. The
-scan swap is made on the database after the floorplan, and the chains are
-stitched by location after the first global placement into 16 chains of
-about equal length. No chain mixes the clk_smp and clk_mgmt trees, so no
+Every flip-flop but the 48 of the synchronizers (reset and FIFO pointers) is
+a scan flip-flop. The scan swap is made on the database after the floorplan,
+and the chains are stitched by location after the first global placement
+into 16 chains of about equal length. No chain mixes the clk_smp and clk_mgmt trees, so no
 lock-up latch is needed, and the chains are divided between the trees in
 proportion to their flip-flop counts. No chain ends on a synchronizer's
-first stage. At 12 lanes the layout run r07 stitched 17,716 flip-flops into
-15 clk_smp chains of 1,141 or 1,142 and one clk_mgmt chain of 591, so one
-load takes about 5.7 us at 200 MHz.
+first stage. At 12 lanes the layout run r07 stitched 17,031 flip-flops into
+15 clk_smp chains of 1,096 and one clk_mgmt chain of 591, so one load takes
+about 5.5 us at 200 MHz.
 
 In the shift mode ``test_mode`` and ``scan_en`` are high by case analysis,
 every clock gate is on, both trees run from scan_clk, and only scan_clk is
