@@ -17,8 +17,11 @@ marked as estimates rest on the macros' typical-only views.
 1 Views
 =======
 
-The block is delivered as the views below, all built by the project's
-Makefile from the final database.
+The block is delivered as the views below, all built by ``make views`` from
+the final database into ``build/views``, each corner and mode in a session of
+its own. The LEF and the four Liberty files are also committed under
+``views/``, and the sign-off holds those copies equal to the ones just built.
+GDS, netlist and SPEF are built, never committed.
 
 .. table:: Delivered views
 
@@ -26,46 +29,98 @@ Makefile from the final database.
    view             content                                          corner or mode
    ================ ================================================ ======================
    GDS              full layout, macro layouts merged
-   LEF              abstract with pins, obstructions, supply straps
-   Liberty SS       timing model for setup                           SS 0.63 V 100 C
-   Liberty FF       timing model for hold                            FF
+   LEF              abstract with pins, supply straps on M9,         ``SYMMETRY Y``
+                    M1 to M9 blocked over the whole block
+   Liberty          timing model, functional mode                    SS 0.63 V 100 C, FF
+   Liberty          timing model, shift mode                         SS 0.63 V 100 C, FF
    netlist          gate-level Verilog with scan
    SPEF             parasitics extracted from the final layout       one set of RC rules
-   SDC              constraints of the block                         ``func``, ``shift``
+   SDC              constraints of the block, written out flat       ``func``, ``shift``
    ================ ================================================ ======================
 
 The SRAM macros have only a typical timing view, derated by 10%. Every macro
 output is registered next to the macro, so no port path passes through a
 macro, and only the internal figures that rest on the macros are estimates.
 The SDCs drive every port from ``BUFx4_ASAP7_75t_R`` and load it with 5 fF in
-every mode. The Liberty models are written without that driver, so their
+every mode. They stand alone, with numbers and the block's own commands, and
+source nothing. The Liberty models are written without that driver, so their
 tables follow the chip's own input slew and output load. Their setup and hold
 arcs include the block's 5% derate, but their clock-to-output arcs do not, so
 the chip applies the same derate (1.05 late, 0.95 early) to the block's cell
-delays. The models cover the functional mode only. The views are written by
-``make views`` into ``build/views``.
+delays. The ports that the SDCs bound by ``set_max_delay`` alone (both resets,
+and ``scan_in`` in the functional mode) keep that bound only in the SDC,
+because a setup arc of the model cannot express it.
+
+The view check at the end of ``make views`` holds the views to the database.
+The LEF pins must equal the DEF's in layer, shape and edge, with both
+north-edge buses in the order of section 2, and the supply pins must be the
+DEF's M9 straps. The Liberty pins and directions must equal the netlist's
+ports. The port timing of each model, mode and corner must lie within 2 ps
+on the optimistic side and 15 ps on the pessimistic side of the routed
+design's, timed with the same constraints. ``make views-test`` spoils copies
+of the views in four ways and requires the check to fail on each.
 
 2 Pins
 ======
 
-The pins are placed on three edges, as listed below. The bit order of the tap
-and the order of the coefficient fields are given in the interface
-specification, sections 1.1 and 1.2. Both follow the front-end's own pin
-order, so the buses run straight between the two blocks without crossings.
+The pins are placed on the north, west and south edges. The east edge has
+none. The counts below are those of the final DEF of run r07.
 
-.. table:: Pins by edge
+.. table:: Pins by edge, run r07
 
-   ====== ===== ====================================================================
-   edge   pins  content
-   ====== ===== ====================================================================
-   north  1,083 ``tap_data``, ``slot_start``, ``clk_smp`` at the middle of the edge,
-                coefficient pins at the east end
-   west   73    ``clk_mgmt``, ``rst_smp_n``, ``rst_mgmt_n``, both packet streams
-   south  35    ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   ====== ===== ====================================================================
+   ====== ===== ===== ==================================================================
+   edge   pins  layer content
+   ====== ===== ===== ==================================================================
+   north  1,083 M5    ``tap_data``, ``clk_smp`` and ``slot_start`` at the middle of the
+                      edge, ``coef_*`` at the east end
+   west   73    M4    ``clk_mgmt``, ``rst_smp_n``, ``rst_mgmt_n``, both packet streams
+   south  35    M5    ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   ====== ===== ===== ==================================================================
 
-Pin layers and positions are those of the LEF. Signals inside the block route
-on M1 to M7, and M7 to M9 also carry its supply mesh.
+Each signal pin is a rectangle of 0.024 x 0.096 um on M5, or 0.096 x 0.024 um
+on M4, that reaches the die edge. Signals inside the block route on M1 to M7,
+and M7 to M9 also carry its supply mesh.
+
+The north edge carries the tap and the coefficient bus in the order of the
+front-end's own pins, so the wires between the two blocks run straight,
+without crossings. The front-end faces the north edge and sees the bits from
+west to east as listed below. Positions are pin centres measured from the
+die's south-west corner, and every north pin has its centre at y = 157.902 um.
+
+.. table:: North-edge buses, west to east, run r07
+
+   ============ ============================================ ========= ========= ============ =====
+   bus          bit order                                    first x   last x    pitch        layer
+                                                             (um)      (um)      (um)
+   ============ ============================================ ========= ========= ============ =====
+   ``tap_data`` bits 0 to 767                                2.316     220.572   0.240, 0.288 M5
+   ``coef_*``   ``coef_delay`` bits 0 to 11, ``coef_taps``   220.860   309.372   0.240, 0.288 M5
+                bits 0 to 251, ``coef_gain`` bits 0 to 23,
+                ``coef_phase`` bits 0 to 23, ``coef_valid``
+   ============ ============================================ ========= ========= ============ =====
+
+The tap order is that of the interface specification, section 1.1, and the
+coefficient order that of section 1.2. ``clk_smp`` (x = 155.580 um) and
+``slot_start`` (x = 155.868 um) sit between ``tap_data[539]`` and
+``tap_data[540]``, and ``coef_delay[0]`` follows ``tap_data[767]``
+directly. The 1,083 pins are spread evenly over the core width of
+307.368 um and each is moved to the nearest M5 track (48 nm grid), so
+neighbouring pins lie 0.240 or 0.288 um apart, 0.284 um on average.
+
+The west-edge pins run from ``pkt_out_data[31]`` at y = 2.796 um to
+``pkt_in_data[0]`` at y = 92.364 um, at a pitch of about 1.25 um, beside the
+bank band only.
+
+The pins are placed by ``flow/pins.tcl``, and item ``pin_order`` of
+``scripts/layout_check.tcl`` holds the layout to the order above. It checks
+that the tap bits 0 to 767 lie in strictly ascending x, that the coefficient
+pins lie in strictly ascending x in the field order above with each field in
+ascending bits, that ``coef_delay[0]`` lies east of ``tap_data[767]``, and
+that ``clk_smp`` lies within 20 um of the middle of the edge. Item
+``pin_sides`` checks the edge of every pin. On the final DEF of run r07
+``pin_order`` passes. On a copy of that DEF in which ``tap_data[100]`` and
+``tap_data[101]`` swap places, as do ``coef_taps[5]`` and ``coef_taps[6]``,
+it fails and names ``tap_data[101]`` and ``coef_taps[6]``.
 
 3 Clocks
 ========
@@ -89,39 +144,130 @@ clock pin at the slow corner, which matches the front-end, and the skew is at
 most 80 ps. The chip must balance clk_smp at the pins of the block and of its
 front-end, so that the registers on both sides of the tap and coefficient
 buses are clocked together. The difference left between the two insertion
-delays comes out of the port budgets of section 4. The measured values are
-given below, insertion as the range from the earliest to the latest sink.
+delays comes out of the port budgets of section 4.
 
-.. table:: Measured insertion delay and skew
+3.1 Trunk
+---------
 
-   ============================ ================= ============ =================
-   group                        SS insertion (ps) SS skew (ps) FF insertion (ps)
-   ============================ ================= ============ =================
-   capture region               291.4 to 320.9    29.5         178.0 to 200.9
-   bank region                  287.4 to 315.7    28.3         170.1 to 196.0
-   refinement region            290.9 to 309.2    18.3         172.2 to 186.2
-   output region                271.2 to 295.7    24.5         169.5 to 189.7
-   command read buffer          304.4 to 309.9    5.5          179.7 to 185.2
-   ungated group                297.8 to 303.3    5.5          181.8 to 186.7
-   SRAM clock pins              265.8 to 293.0    27.2         160.0 to 186.0
-   every clk_smp sink           265.8 to 320.9    55.1         160.0 to 200.9
-   ============================ ================= ============ =================
+clk_smp enters at the middle of the north edge. The scan multiplexer and the
+root buffer stand under the pin, and the root drops south to a trunk of
+placed buffers that runs along the long axis 2 um below the capture row, at
+y = 93 um in run r07. The trunk has one tap near the centroid of each region.
+Each regional gate stands at its tap with its own subtree below it, and the
+ungated group has a buffer there in place of a gate. A centre trunk buffer
+under the pin drives the taps within 30 um of it, and the farther taps hang on
+a trunk buffer of their own side. Delay cells in front of a gate equalize the
+region depths at the slow corner. The taps of run r07 are listed below, from
+its final netlist and DEF. The contents of each region are given in the
+specification, section 2.
 
-These figures come from run r06, after routing, with extracted parasitics and
-the 5% late derate, and their SRAM rows rest on the macros' typical-only
-views. The 1,082 clk_smp port registers lie within 22.2 ps below and 23.1 ps
-above their mean arrival of 275.6 ps at SS, and the 593 clk_mgmt port
-registers within 1.4 ps of theirs. The clk_mgmt tree is delayed at its root
-so that, in the shift mode, its registers sit at the mean arrival of the
-clk_smp registers.
+.. table:: Trunk taps, run r07
+
+   ==================== ======================== ========== ============ ===========
+   region               gate or tap buffer       tap x (um) trunk buffer delay cells
+   ==================== ======================== ========== ============ ===========
+   capture              ``u_cg_capture``         136.4      centre       0
+   bank                 ``u_cg_bank``            160.7      centre       0
+   command read buffer  ``u_command.u_cg_row``   158.3      centre       1
+   refinement           ``u_cg_refine``          105.4      west         1
+   ungated group        ``clk_smp_ungated``      72.2       west         2
+   output               ``u_cg_output``          253.3      east         0
+   ==================== ======================== ========== ============ ===========
+
+The centre trunk buffer lies at x = 155.8 um, the west one at 89.0 um and the
+east one at 253.0 um. The command unit's own row-buffer gate is clocked from
+the trunk beside the regional gates, so it is treated as a region of its own.
+
+clk_mgmt enters at the west edge (y = 47.580 um) with its own scan
+multiplexer and a small tree over ``u_packet`` and the clk_mgmt side of the
+FIFOs. Its root is delayed so that, in the shift mode, its registers sit at
+the mean arrival of the clk_smp registers.
+
+3.2 Insertion and skew
+----------------------
+
+The insertion and skew of run r07 are listed below. They come from the
+flow's region clock report (``scripts/clock_report.tcl``), which times the
+final layout of r07 with the parasitics extracted from it. Insertion is the
+late arrival at the clock pin with the 5% derate, given as the range from
+the earliest to the latest sink, and skew is the difference. The rows that
+hold SRAM clock pins are estimates, because the macros' clock pin loads come
+from their typical-only views.
+
+.. table:: clk_smp insertion delay and skew, flow's report of r07
+
+   ============================ ====== ============== ======= ============== =======
+   group                        sinks  SS insertion   SS skew FF insertion   FF skew
+                                       (ps)           (ps)    (ps)           (ps)
+   ============================ ====== ============== ======= ============== =======
+   capture region               3,092  279.7 to 325.0 45.3    167.8 to 206.8 39.1
+   bank region                  9,816  288.6 to 310.6 22.1    172.3 to 194.4 22.1
+   refinement region            1,021  291.9 to 312.1 20.2    176.4 to 189.2 12.9
+   output region                653    268.8 to 297.9 29.1    167.4 to 191.9 24.4
+   ungated group                1,114  286.9 to 290.4 3.5     172.3 to 176.4 4.1
+   command read buffer          768    293.2 to 298.2 5.0     172.1 to 177.1 5.0
+   SRAM clock pins (estimate)   12     258.8 to 301.6 42.8    164.6 to 199.7 35.1
+   every sink (estimate)        16,476 258.8 to 325.0 66.2    164.6 to 206.8 42.2
+   ============================ ====== ============== ======= ============== =======
+
+Every group is within the limits. The skew over every sink, 66.2 ps at SS, is
+above the 60 ps target of the specification, section 5.2. Its latest sinks
+are in the capture region, and its earliest are SRAM clock pins, which hang
+on their trees about 30 ps ahead of their registers by design.
+
+The registers on port paths are held to the mean clock arrival, because the
+port budgets of section 4 are counted from it. The same report gives their
+offsets from the mean arrival of all registers of their clock, each arrival
+taken midway between early and late, as listed below.
+
+.. table:: Port registers against the mean arrival, flow's report of r07
+
+   ======== ========= ====== ========= ==============
+   clock    registers corner mean (ps) offsets (ps)
+   ======== ========= ====== ========= ==============
+   clk_smp  1,082     SS     272.9     -22.0 to +29.7
+   clk_smp  1,082     FF     166.9     -9.8 to +26.4
+   clk_mgmt 593       SS     327.8     -1.2 to +1.3
+   clk_mgmt 593       FF     185.9     -1.5 to +1.4
+   ======== ========= ====== ========= ==============
+
+The limit is 5% of the period, 44.4 ps for clk_smp and 200 ps for clk_mgmt.
+In the shift mode the r07 quick sign-off finds all 1,705 port registers of
+both trees within 28.2 ps of their mean scan_clk arrival of 337.3 ps at SS.
+
+3.3 Gate enables
+----------------
+
+Every regional gate is an ``ICGx4_ASAP7_75t_R`` clock-gating cell, whose
+enable is checked against its clock by the cell's own setup and hold arcs.
+The slacks of these checks at SS in the functional mode are listed below,
+from the r07 quick sign-off, which times the final layout with its own
+extraction. None of them is on an SRAM path.
+
+.. table:: Regional gate enables at SS, r07 quick sign-off
+
+   ======================== ========== ====================================== ========== ===============================
+   gate                     setup      setup path from                        hold       hold path from
+                            slack (ps)                                        slack (ps)
+   ======================== ========== ====================================== ========== ===============================
+   ``u_cg_capture``         350.6      ``u_sequencer.capture_run``            377.6      ``u_sequencer.mem_capture``
+   ``u_cg_bank``            352.3      ``u_sequencer.imbalance_run``          383.1      ``u_sequencer.mem_bank``
+   ``u_cg_refine``          439.3      ``u_sequencer.gate_reset``             299.5      ``u_sequencer.mem_refine``
+   ``u_cg_output``          265.3      ``u_sequencer.gate_reset``             457.4      ``u_sequencer.table_req``
+   ``u_command.u_cg_row``   210.3      ``u_reset.u_smp_in_smp.second_stage``  425.1      ``u_command.state[0]``
+   ======================== ========== ====================================== ========== ===============================
+
+The bank gate's enable is 3 gate levels deep from its registers, against the
+limit of 4. That figure comes from ``scripts/design_figures.tcl``
+(``bank_enable_levels``) on the final DEF of run r07.
 
 4 Port budgets
 ==============
 
 The budgets below belong to the chip side of each port. They are counted from
-the mean clock arrival at the block's port registers, which lie within 44 ps
-of that mean. The block keeps the rest of the period, less the setup
-uncertainty.
+the mean clock arrival at the block's port registers, which must lie within
+5% of the period of that mean, 44.4 ps for clk_smp. The block keeps the rest of
+the period, less the setup uncertainty.
 
 .. table:: Port budgets
 
@@ -137,10 +283,27 @@ uncertainty.
    ======================== ======== ===== ============== ==================
 
 For the tap, 889 - 330 - 25 = 534 ps remain from the pin to the port
-register, and a register clocked 44 ps early leaves 490 ps. For the
-coefficients, 889 - 400 - 25 = 464 ps remain from the mean clock arrival to
-the pin, and a register clocked 44 ps late leaves 420 ps. The resets are
-asynchronous at their pins and carry no budget.
+register. For the coefficients, 889 - 400 - 25 = 464 ps remain from the mean
+clock arrival to the pin. At the 44.4 ps limit a tap register clocked early
+would leave 490 ps and a coefficient register clocked late 420 ps. The
+measured spread is smaller, as listed below.
+
+.. table:: Spread of the clk_smp port registers, run r07
+
+   ================================ ====== ============== ======================
+   source                           corner spread (ps)    mean arrival (ps)
+   ================================ ====== ============== ======================
+   flow's report of r07             SS     -22.0 to +29.7 272.9, all registers
+   r07 quick sign-off, port skew    SS     29.0           274.4, port registers
+   r07 quick sign-off, port skew    TT     27.0           205.5, port registers
+   r07 quick sign-off, port skew    FF     26.2           168.9, port registers
+   ================================ ====== ============== ======================
+
+The sign-off's port skew is the largest offset of a port register from the
+mean arrival of the port registers themselves, against the limit of 44.4 ps.
+In the flow's report no port register is clocked more than 22.0 ps early or
+29.7 ps late, so at least 512 ps remain for the tap and 434 ps for the
+coefficients. The resets are asynchronous at their pins and carry no budget.
 
 5 Resets
 ========
@@ -157,18 +320,56 @@ interface specification, section 8.
 6 Supply
 ========
 
-VDD and VSS are the M9 straps of the block's mesh, and the chip grid connects
-to them from above. The block's IR figure assumes that the chip's bumps lie on
-a 50 um grid, starting 25 um from the die's south-west corner, and that each
-bump lands with a 16 um pad on the nearest M9 strap of its net. It is at most
-2% of the supply on each rail from those points to the cells. The chip's own drop to the landing
-points adds to that 2%, so the chip's budget must leave room for it. A chip
-grid that lands more sparsely than 50 um invalidates the block's figure.
+VDD and VSS are the M9 straps of the block's mesh, 1.8 um wide at a pitch of
+10.8 um, and the chip grid connects to them from above. The block's IR
+figure assumes that the chip's bumps lie on a 50 um grid that starts 25 um
+from the block's origin, its south-west corner, and that each bump lands
+with a 16 um pad on the nearest M9 strap of its net. On the die of run r07
+that gives 18 landing sites for each net, 6 along the width and 3 along the
+height. Each pad is modelled as three feed points 8 um apart along its strap,
+so each net is fed at 54 points. The analysis is static and takes the power
+of the testbench's workload run.
 
-By the planning estimate each instance draws about 60 mW, of which 28 mW is
-the allowance for its twelve SRAM macros. The workload run of the testbench,
-on the routed netlist at the typical corner, gave 44.0 mW with the SRAM
-allowance included (run r05), so eight instances draw about 350 mW.
+.. table:: Static IR drop, r07 quick sign-off
+
+   ==== ========= ============== ===================================================
+   rail drop (mV) drop (% of     worst point (um)
+                  0.70 V)
+   ==== ========= ============== ===================================================
+   VDD  4.60      0.66           port buffer of ``tap_data[431]`` at
+                                 (124.686, 155.250)
+   VSS  4.22      0.60           capture macro ``u_capture.g_slice[2].u_sram_odd``
+                                 at (292.903, 118.080)
+   ==== ========= ============== ===================================================
+
+The chip's IR budget gives the block 2% of the supply on each rail, 14 mV at
+0.70 V, from the landing points to its cells. Run r07 takes 4.60 mV of it,
+about one third. The chip's own drop to the landing points adds to the
+block's, so the chip's budget must leave room for both. A chip grid that
+lands more sparsely than 50 um invalidates the block's figure, and a 50 um
+grid with another offset from the block's origin has not been analysed.
+
+The power of one instance and of eight is listed below, from the r07 whole
+sign-off. It is the power of the final netlist with its extracted parasitics
+at TT in the functional mode, over the testbench's workload run of 30.3 us.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The SRAM power rests on the sign-off's allowance for each macro
+(3.0 mW for a capture macro, 2.0 mW for a reference macro, 1.0 mW for the
+score and tap-table macros) and on the macros' typical-only views, so the
+SRAM rows and the totals are estimates.
+
+.. table:: Power at TT on the workload run, r07 whole sign-off
+
+   ========================== ================= ====================
+   item                       one instance (mW) eight instances (mW)
+   ========================== ================= ====================
+   standard cells             12.1              97.0
+   SRAM macros (estimate)     34.3              274.0
+   total (estimate)           46.4              371.0
+   ========================== ================= ====================
+
+The clock trees take 2.6 mW of the standard cells' 12.1 mW. The planning
+estimate of the specification, section 8, was about 60 mW for each instance.
 
 7 Scan
 ======
@@ -177,21 +378,46 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted
 by scan_clk at 200 MHz. ``test_mode`` selects scan_clk at the roots of both
 trees, and ``scan_en`` forces every clock gate on. Both are static in each
 mode, and both are low in the functional mode. ``scan_out`` is low while
-``test_mode`` is low. No chain mixes the clk_smp and clk_mgmt trees, and the
-reset synchronizers are not on the chains. Only the shift is timed, so the
-capture cycle of a scan test is not covered by the timing views. The chain
-lengths are given below.
+``test_mode`` is low. No chain mixes the clk_smp and clk_mgmt trees. Only the
+shift is timed, so the capture cycle of a scan test is not covered by the
+timing views. The scan ports are listed below, with their positions on the
+south edge in run r07.
 
-.. table:: Scan chains
+.. table:: Scan ports, run r07
 
-   ============================= =====
-   item                          value
-   ============================= =====
-   chains on the clk_smp tree    15
-   chains on the clk_mgmt tree   1
-   longest chain, flip-flops     1,142
-   shortest chain, flip-flops    591
-   ============================= =====
+   ============= ===== ======================================= ==================
+   port          width function                                x (um)
+   ============= ===== ======================================= ==================
+   ``scan_clk``  1     shift clock, 200 MHz                    147.084
+   ``test_mode`` 1     selects scan_clk at both roots          155.868
+   ``scan_en``   1     shift enable, every clock gate on       164.604
+   ``scan_in``   16    chain inputs                            6.540 to 296.364
+   ``scan_out``  16    chain outputs, low unless ``test_mode`` 15.324 to 305.148
+   ============= ===== ======================================= ==================
+
+``scan_in[i]`` and ``scan_out[i]`` sit side by side under the strip of
+flip-flops of chain ``i``, at a pitch of 8.784 um, chains 0 to 7 west of the
+test controls and chains 8 to 15 east of them. The chain lengths of run r07
+are listed below, traced through its final netlist from each ``scan_in`` to
+its ``scan_out``.
+
+.. table:: Scan chains, run r07
+
+   ============================================ ==================
+   item                                         value
+   ============================================ ==================
+   chains on the clk_smp tree                   15, chains 1 to 15
+   chains on the clk_mgmt tree                  1, chain 0
+   flip-flops in each clk_smp chain             1,096
+   flip-flops in the clk_mgmt chain             591
+   flip-flops on the chains                     17,031
+   flip-flops off the chains, synchronizers     48
+   shift cycles for one load                    1,096 (5.48 us)
+   ============================================ ==================
+
+The 48 flip-flops off the chains are the two stages of the four reset
+synchronizers (8) and of the four FIFO pointer synchronizers of 5 bits each
+(40).
 
 8 Placements on the chip
 ========================
@@ -200,13 +426,42 @@ The eight instances are identical, and each is placed with its north edge
 against the tap and coefficient pins of its own front-end. Each instance is
 clocked by the clk_smp of its own front-end, the sample clock divided by 32,
 and exchanges its tap, strobe and coefficients with that front-end only. Its
-packet streams go to the
-management fabric, and its resets, clk_mgmt and test ports come from the
-chip. Every instance returns the same ``ID`` value, so the fabric tells them
-apart by the stream that it uses.
+packet streams go to the management fabric, and its resets, clk_mgmt and
+test ports come from the chip. Every instance returns the same ``ID`` value,
+so the fabric tells them apart by the stream that it uses.
 
-The pin order of the north edge runs from west to east. A placement mirrored
-about the vertical axis reverses it, and then the front-end must be mirrored
-as well. Rotations by 90 degrees are not used, because the block's routing
-follows the platform's preferred directions. Each instance has a die of
-314.82 x 159.57 um.
+Each instance has a die of 311.688 x 157.950 um (49,231 um2) in run r07. Its
+core of 307.368 x 153.630 um lies 2.16 um inside every edge. Eight instances
+take 393,849 um2 without their keep-outs. The chip keeps the areas below free
+around each instance.
+
+.. table:: Keep-out around each instance
+
+   ====== ======================================== =================================================
+   edge   keep-out                                 reason
+   ====== ======================================== =================================================
+   north  the whole channel to the front-end: no   the 1,083 bus pins at 0.240 to 0.288 um pitch
+          chip cells, and no other nets on M5      are reached by straight M5 wires, and any other
+                                                   M5 wire there makes a bus wire detour
+   west   2.0 um, no chip cells                    pin edge, pins on M4, 0.096 um deep
+   south  2.0 um, no chip cells                    pin edge, pins on M5, 0.096 um deep
+   east   0.54 um, no chip cells                   edge without pins
+   ====== ======================================== =================================================
+
+The widths on the west, south and east edges are those that the block keeps
+around its own SRAM macros, 2.0 um on a pin edge and 0.54 um on the other
+edges, so that the router reaches each pin on its own layer without a detour.
+
+Every instance is placed R0 or MY, so that its bus pins face north, toward
+its front-end. In R0 the north pins run from west to east in the order of
+section 2. MY mirrors the block about its vertical axis. The bus pins stay on
+the north edge, but their order runs from east to west, with ``tap_data[0]``
+at the east end and ``coef_valid`` at the west end, so an MY instance needs a
+front-end whose pin order is mirrored as well. Its west-edge pins move to the
+east edge, so its management fabric lies east of it. The landing grid of
+section 6 is counted from the block's origin, which in MY is the south-east
+corner of the instance on the chip. MX and R180 are not used, because they
+would turn the bus pins and ``clk_smp`` to the south, away from the
+front-end. Rotations by 90 degrees are not used, because the block's pins and
+routing follow the platform's preferred directions (M5 vertical, M4
+horizontal), which a rotation would cross.
