@@ -429,15 +429,35 @@ after these tests, with the figures below.
    r05, whole sign-off           16    12/12 987/989 458/460  27/30    18/20
    sign-off of commit e70f992    12    12/12 989/991 461/463  26/30    18/20
    sign-off with these tests     12    12/12 989/991 461/463  26/30    19/20
+   with the cut-off burst        12    12/12 987/987 460/460  27/30    19/20
    ============================= ===== ===== ======= ======== ======== ========
 
-The last run took 10.8 s for the twelve RTL runs in Verilator, against 1.6 s
-before, almost all of it in +test=collisions. The simulator ran the twelve
-runs in 5.1 s, all passing.
+The run of the third row took 10.8 s for the twelve RTL runs in Verilator,
+against 1.6 s before, almost all of it in +test=collisions. The simulator ran
+the twelve runs in 5.1 s, all passing. The last row is a sign-off of the
+design, bench, coverage and mutant checks alone, in which the twelve runs
+took 10.3 s, 8.8 s of it in +test=collisions and 0.2 s in +test=walk.
 
-The survivors of the last row are 9 and 23 (equivalent), 18 and 105 (caught
+The survivors of the third row are 9 and 23 (equivalent), 18 and 105 (caught
 only in the simulator) and 27. Mutant 27 holds the valid bit of lane 0 of
 tributary 1 at 1. It matters only when that tributary peaks at ``D = -64``,
 where the neighbour at ``-65`` is out of range and its lane multiplies a
-stale reference word. No case makes that score beat both ``s(-63)`` and
-``s(-64)``, and the mutant stays open until a case built for it exists.
+stale reference word.
+
+At 12 lanes the lane skips its read, and the slot register takes the word
+that the reference memory still holds. That is the word read last by slot 1
+(the neighbour at ``-63``), so row 1 one word back, and for word 3, which
+opens the pass, word 7 of row 28 from the last coarse pass. The lane uses the
+samples of ``D = 63``. The walk case now ends with a burst that holds every
+tributary at ``-64`` and gives XQ and YQ an echo of twice the signal
+amplitude 545/32 samples later, which lines up with those row 1 words
+(merbabu-ske bench vectors, section 2.1). On XQ the lane then scores 2,636
+against 2,194 at ``-64`` and 1,581 at ``-63``, as the generator computes it
+and as the simulator shows with the mutant in place. With the mutant the walk
+therefore turns down and ends at ``-65``, which wraps to 63 in seven bits.
+
+A copy of the RTL with the valid bit of that one lane forced high fails
++test=walk in the simulator at burst 12, with ``coef_delay[1]`` at -2 against
+2 and ``coef_phase[0]`` at 0x66 against 0x53, while the unchanged RTL passes
+all twelve runs. The sign-off of the last row catches mutant 27 in
+test=walk and leaves 9, 18, 23 and 105 as survivors.
