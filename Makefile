@@ -60,10 +60,11 @@ unit-cells: | build
 # ------------------------------------------------------------------------------
 
 layout-check: $(PLACE_DIR)/done
+	mkdir -p $(CHECK_DIR)
 	SKE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def openroad -exit -no_init scripts/layout_check.tcl \
-	    | tee build/checks/layout_check.log
+	    | tee $(CHECK_DIR)/layout_check.log
 	SKE_DEF=$(PLACE_DIR)/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
-	    | tee build/checks/design_figures.log
+	    | tee $(CHECK_DIR)/design_figures.log
 
 # ------------------------------------------------------------------------------
 # Build folder and input stamps
