@@ -112,8 +112,8 @@ named by their plusarg.
        phase share its word, and candidates are assigned phase-major
        (specification, section 3.1).
      - FIGURE coef_latency_cycles of every bench run at the implemented
-       LANES, +test=workload among them. Other values of LANES rest on the
-       derivation of the specification, section 3.1.
+       LANES, +test=workload among them, and the workload run at 12, 16, 20
+       and 24 lanes (``make lanes-sweep``, specification, section 3.3).
    * - 9
      - The throughput figure, workload cycles over sets delivered, included
        about 10,400 cycles of memory loading, so a correct design gave about

@@ -109,8 +109,9 @@ is the one that the rising edge at the end of that cycle samples.
 ``LEAD`` is a register (section 5), 4 to 255 cycles. The burst latency ``L``
 is a constant of the implementation for a given number of lanes, and is at
 most 512 cycles for every supported ``LANES`` (12, 16, 20, 24). At the
-implemented ``LANES`` = 16 it is the value given in the specification's
-schedule, and the bench prints it as ``FIGURE coef_latency_cycles``.
+implemented ``LANES`` = 12 it is 465 cycles, as the specification's table of
+measured latency gives it, and the bench prints it as
+``FIGURE coef_latency_cycles``.
 
 A ``slot_start`` starts a burst when ``CONTROL.enable`` is 1, no burst is in
 progress and the clk_smp domain is out of reset. A burst is in progress from
