@@ -11,19 +11,27 @@ Every run that decided something is listed below, failed ones too, with a
 record of its own where the table needs a reason. Slack is at the slow corner
 (SS, 0.63 V, 100 C, 5% derate, setup uncertainty 25 ps), hold at the fast
 corner, both in ps. Area is the standard-cell area without fill, taps or
-macros. Figures before routing use estimated wires and ideal or estimated
-clocks, and every figure on a macro path rests on the fakeram macros'
-typical-only views with a 10% derate, so those figures are estimates.
+macros, as ``scripts/design_figures.tcl`` gives it. Figures before routing
+use estimated wires and ideal or estimated clocks, and every figure on a
+macro path rests on the fakeram macros' typical-only views with a 10% derate,
+so those figures are estimates. A stage that a run did not reach has n/a in
+its columns. Run r03 used a floorplan that was never committed, and its
+placed count and area were not recorded. The area of run r06 comes from the
+same flow run again at its commit, which gave the same 86,205 placed
+instances.
 
 .. table:: Runs
 
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
    run commit  stage reached         placed cells WNS    TNS   hold  overflow DRC   area um2  record
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
-   r01 003f50a global placement      80,800       0.0    0.0   .     .        .     12,964    ``r01_first_placement``
-   r02 f4cd526 global placement      79,069       0.0    0.0   .     .        .     12,672    ``r02_gating``
-   r03 99f1066 detailed route        .            +21.0  0.0   +10.0 0        1,457 .         ``r03_turned_references``
+   r01 003f50a global placement      80,800       0.0    0.0   n/a   n/a      n/a   12,964    ``r01_first_placement``
+   r02 f4cd526 global placement      79,069       0.0    0.0   n/a   n/a      n/a   12,672    ``r02_gating``
+   r03 99f1066 detailed route        not recorded +21.0  0.0   +10.0 0        1,457 not rec.  ``r03_turned_references``
    r04 99f1066 detailed route, GDS   86,392       +42.6  0.0   +6.7  0        0     13,329    ``r04_first_route``
    r05 e71144a sign-off (FAIL, 4)    86,380       +49.7  0.0   -122  0        0     13,329    ``r05_first_signoff``
-   r06 272a187 GDS, four checks      86,205       +32.1  0.0   +8.6  0        0     .         ``r06_shift_hold_ports_ir``
+   r06 272a187 GDS, four checks      86,205       +32.1  0.0   +8.6  0        0     13,367    ``r06_shift_hold_ports_ir``
+   r07 e70f992 sign-off (FAIL, 1)    84,018       +39.1  0.0   +8.7  0        0     12,825    ``r07_twelve_lanes``
+   r08 5d28302 release, make FAIL    84,018       +39.1  0.0   +8.7  0        0     12,825    ``r08_release``
+   r09 19ff03f release, PASS         84,018       +39.1  0.0   +8.7  0        0     12,825    ``r08_release``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
