@@ -25,7 +25,7 @@ views: $(VIEWS_DIR)/done
 
 $(VIEWS_DIR)/inputs.sha: $(ROUTE_DIR)/done $(FINAL_DIR)/done FORCE | build
 	$(call stamp,$(foreach type,odb def spef v gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
-	    $(SETTINGS) flow/views.mk flow/views.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
+	    $(SETTINGS) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -132,9 +132,14 @@ views-test: $(VIEWS_DIR)/done
 	ln -s $(abspath $(wildcard $(addprefix $(VIEWS_DIR)/,*.lef *.lib *.sdc *.v))) $(BAD_VIEWS_DIR)/
 	ln -s $(abspath $(wildcard $(PORT_TIMING_DIR)/*.txt)) $(BAD_VIEWS_DIR)/port_timing/
 	grep -v '^#' $(BAD_CASE)/edits.txt | while read edit file; do \
-	    rm $(BAD_VIEWS_DIR)/$$file; \
-	    sed -f $(BAD_CASE)/$$edit $(VIEWS_DIR)/$$file > $(BAD_VIEWS_DIR)/$$file; \
-	    ! cmp -s $(VIEWS_DIR)/$$file $(BAD_VIEWS_DIR)/$$file || { echo "$$edit left $$file unchanged"; exit 1; }; \
+	    source=$(VIEWS_DIR)/$$file; \
+	    if [ ! -L $(BAD_VIEWS_DIR)/$$file ]; then \
+	        source=$(BAD_VIEWS_DIR)/$$file.before; \
+	        mv $(BAD_VIEWS_DIR)/$$file $$source; \
+	    fi; \
+	    rm -f $(BAD_VIEWS_DIR)/$$file; \
+	    sed -f $(BAD_CASE)/$$edit $$source > $(BAD_VIEWS_DIR)/$$file; \
+	    ! cmp -s $$source $(BAD_VIEWS_DIR)/$$file || { echo "$$edit left $$file unchanged"; exit 1; }; \
 	done
 	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init \
 	    scripts/views_check.tcl > $(BAD_VIEWS_DIR)/check.log 2>&1; test $$? -eq 1 || $(call failed,$(BAD_VIEWS_DIR)/check.log)

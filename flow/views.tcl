@@ -86,11 +86,14 @@ if {[info exists ::env(VIEW_LIB)]} {
 }
 
 # Every layer from M1 to M9 carries signal wires or the supply mesh, so each
-# one is blocked over the whole block. The writer gives the block no
-# SYMMETRY, which would bar the chip's MY placements, so the mirror about the
-# y axis is declared after SIZE.
+# one is blocked over the whole block, but for a channel from each pin to its
+# edge and over each supply strap. The writer gives the block no SYMMETRY,
+# which would bar the chip's MY placements, so the mirror about the y axis is
+# declared after SIZE.
 if {[info exists ::env(VIEW_LEF)]} {
+    source [file dirname [info script]]/abstract.tcl
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    cut_back_obstructions $::env(VIEW_LEF)
     set file [open $::env(VIEW_LEF)]
     set text [read $file]
     close $file

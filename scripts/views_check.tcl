@@ -275,24 +275,140 @@ foreach {net type} {VDD POWER VSS GROUND} {
 }
 
 # Every metal that the block uses, from M1 to the top of the supply mesh, is
-# blocked over the whole die.
-set blocked {}
+# blocked over the whole die but for one channel a pin. A signal pin's
+# channel runs from its edge to one clearance beyond its inner end, and is
+# one clearance wider than the pin on each side. The clearance is a routing
+# pitch, or the layer's spacing plus a via's enclosure where that is more. A
+# supply strap's channel spans the die along the strap.
+proc clearances {layer across} {
+    set side   [$layer getPitch]
+    set beyond [$layer getPitch]
+    foreach via [[[ord::get_db] getTech] getVias] {
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+                set narrow [expr {min([$box getDX], [$box getDY])}]
+                set long   [expr {max([$box getDX], [$box getDY])}]
+                set side   [expr {max($side, ($narrow - $across) / 2 + [$layer getSpacing])}]
+                set beyond [expr {max($beyond, $long / 2 + [$layer getSpacing])}]
+            }
+        }
+    }
+    return [list [nm $side] [nm $beyond]]
+}
+
+set tech [[ord::get_db] getTech]
+set channels {}
+dict for {name shapes} $def_pins {
+    set strap [expr {$name in {VDD VSS}}]
+    foreach shape $shapes {
+        lassign $shape layer_name x0 y0 x1 y1
+        set layer [$tech findLayer $layer_name]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set across [expr {round(($vertical ? $x1 - $x0 : $y1 - $y0) * $dbu / 1000.0)}]
+        lassign [clearances $layer $across] side beyond
+        if {$strap && $vertical} {
+            set channel [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] $top]
+        } elseif {$strap} {
+            set channel [list 0 [expr {$y0 - $side}] $right [expr {$y1 + $side}]]
+        } elseif {$x0 == 0} {
+            set channel [list 0 [expr {$y0 - $side}] [expr {$x1 + $beyond}] [expr {$y1 + $side}]]
+        } elseif {$x1 == $right} {
+            set channel [list [expr {$x0 - $beyond}] [expr {$y0 - $side}] $right [expr {$y1 + $side}]]
+        } elseif {$y0 == 0} {
+            set channel [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] [expr {$y1 + $beyond}]]
+        } else {
+            set channel [list [expr {$x0 - $side}] [expr {$y0 - $beyond}] [expr {$x1 + $side}] $top]
+        }
+        dict lappend channels $layer_name [list $name {*}$channel]
+    }
+}
+
+set obstructions {}
 foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [nm [$box xMin]] <= 0 && [nm [$box yMin]] <= 0 &&
-        [nm [$box xMax]] >= $right && [nm [$box yMax]] >= $top} {
-        lappend blocked [$layer getName]
+    if {$layer ne "NULL"} {
+        dict lappend obstructions [$layer getName] \
+            [list [nm [$box xMin]] [nm [$box yMin]] [nm [$box xMax]] [nm [$box yMax]]]
     }
 }
-set open_layers {}
+
+# A layer is blocked if every band between two rectangle edges is covered,
+# from the west edge to the east, by its obstructions and channels together.
+proc covered {rectangles right top} {
+    set levels [list 0 $top]
+    foreach rectangle $rectangles {
+        lappend levels [lindex $rectangle 1] [lindex $rectangle 3]
+    }
+    set levels [lsort -integer -unique $levels]
+    foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+        set spans {}
+        foreach rectangle $rectangles {
+            lassign $rectangle x0 y0 x1 y1
+            if {$y0 <= $low && $y1 >= $high} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        set reach 0
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 0] > $reach} {
+                return 0
+            }
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+        if {$reach < $right} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set top_number [string range $top_layer 1 end]
+set open_layers {}
+set entered {}
+set pins_entered 0
+set straps_entered 0
 for {set number 1} {$number <= $top_number} {incr number} {
-    if {"M$number" ni $blocked} {
-        lappend open_layers M$number
+    set layer_name M$number
+    set blocks [expr {[dict exists $obstructions $layer_name] ? [dict get $obstructions $layer_name] : {}}]
+    set ways   [expr {[dict exists $channels $layer_name] ? [dict get $channels $layer_name] : {}}]
+    if {![covered [concat $blocks [lmap way $ways {lrange $way 1 end}]] $right $top]} {
+        lappend open_layers $layer_name
+    }
+    foreach way $ways {
+        lassign $way name x0 y0 x1 y1
+        foreach block $blocks {
+            lassign $block bx0 by0 bx1 by1
+            if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+                lappend entered $name
+                if {$name in {VDD VSS}} {
+                    incr straps_entered
+                } else {
+                    incr pins_entered
+                }
+                break
+            }
+        }
     }
 }
+set entered [lsort -unique [lsearch -all -inline -not -regexp $entered {^(VDD|VSS)$}]]
+set signal_channels 0
+set strap_channels 0
+dict for {layer_name ways} $channels {
+    foreach way $ways {
+        if {[lindex $way 0] in {VDD VSS}} {
+            incr strap_channels
+        } else {
+            incr signal_channels
+        }
+    }
+}
+
 judge "lef obstructions" [expr {![llength $open_layers]}] \
-    "M1 to $top_layer blocked over the die[listing open $open_layers]"
+    "M1 to $top_layer blocked over the die but for the pin channels[listing open $open_layers]"
+judge "lef pin channels free" [expr {$pins_entered == 0}] \
+    "$pins_entered of $signal_channels signal pin channels entered by an obstruction[listing "" $entered]"
+judge "lef supply straps free" [expr {$straps_entered == 0 && $strap_channels > 0}] \
+    "$straps_entered of $strap_channels strap channels on $top_layer entered by an obstruction"
 
 # ------------------------------------------------------------------------------
 # Timing models

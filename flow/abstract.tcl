@@ -1,0 +1,175 @@
+# ==============================================================================
+# abstract.tcl : block obstructions cut back around its pins
+# ==============================================================================
+
+# Channel clearances of one metal layer in database units: the width kept
+# free beside a pin, and the length kept free beyond its inner end. Each is
+# one routing pitch, or more where a via's enclosure on this layer, at the
+# layer's spacing, would reach further.
+proc channel_clearance {layer pin_width} {
+    set pitch   [$layer getPitch]
+    set spacing [$layer getSpacing]
+    set side    $pitch
+    set beyond  $pitch
+    foreach via [[[ord::get_db] getTech] getVias] {
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $layer} {
+                continue
+            }
+            set across [expr {min([$box getDX], [$box getDY])}]
+            set along  [expr {max([$box getDX], [$box getDY])}]
+            set side   [expr {max($side, ($across - $pin_width) / 2 + $spacing)}]
+            set beyond [expr {max($beyond, $along / 2 + $spacing)}]
+        }
+    }
+    return [list $side $beyond]
+}
+
+# The free channel of one pin shape, from the die edge that the shape
+# touches to one clearance beyond its inner end. Supply straps keep a
+# channel over the whole die along the layer's direction, so that the chip's
+# own straps can run over them.
+proc pin_channel {layer box width height supply} {
+    lassign $box x0 y0 x1 y1
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set pin_width [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
+    lassign [channel_clearance $layer $pin_width] side beyond
+    if {$supply} {
+        if {$vertical} {
+            return [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] $height]
+        }
+        return [list 0 [expr {$y0 - $side}] $width [expr {$y1 + $side}]]
+    }
+    if {$x0 <= 0} {
+        return [list 0 [expr {$y0 - $side}] [expr {$x1 + $beyond}] [expr {$y1 + $side}]]
+    } elseif {$x1 >= $width} {
+        return [list [expr {$x0 - $beyond}] [expr {$y0 - $side}] $width [expr {$y1 + $side}]]
+    } elseif {$y0 <= 0} {
+        return [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] [expr {$y1 + $beyond}]]
+    } elseif {$y1 >= $height} {
+        return [list [expr {$x0 - $side}] [expr {$y0 - $beyond}] [expr {$x1 + $side}] $height]
+    }
+    error "pin shape $box on [$layer getName] touches no edge of the die"
+}
+
+# The die minus the channels, as rectangles. The die is cut into bands at
+# every channel's lower and upper edge, each band's free intervals are the
+# complement of the channels that span it, and equal intervals of adjacent
+# bands are joined.
+proc die_minus {channels width height} {
+    set levels [list 0 $height]
+    foreach channel $channels {
+        lappend levels [lindex $channel 1] [lindex $channel 3]
+    }
+    set levels [lsort -integer -unique $levels]
+
+    set open {}
+    set rectangles {}
+    foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+        set cuts {}
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$y0 <= $low && $y1 >= $high} {
+                lappend cuts [list [expr {max($x0, 0)}] [expr {min($x1, $width)}]]
+            }
+        }
+        set spans {}
+        set left 0
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut x0 x1
+            if {$x0 > $left} {
+                lappend spans [list $left $x0]
+            }
+            set left [expr {max($left, $x1)}]
+        }
+        if {$left < $width} {
+            lappend spans [list $left $width]
+        }
+
+        set next {}
+        foreach span $spans {
+            if {[dict exists $open $span]} {
+                dict set next $span [dict get $open $span]
+            } else {
+                dict set next $span $low
+            }
+        }
+        dict for {span bottom} $open {
+            if {![dict exists $next $span]} {
+                lappend rectangles [list [lindex $span 0] $bottom [lindex $span 1] $low]
+            }
+        }
+        set open $next
+    }
+    dict for {span bottom} $open {
+        lappend rectangles [list [lindex $span 0] $bottom [lindex $span 1] $height]
+    }
+    return $rectangles
+}
+
+# A coordinate as the abstract writer prints it, in um without trailing zeros.
+proc microns {value dbu} {
+    return [string trimright [string trimright [format %.3f [expr {$value / double($dbu)}]] 0] .]
+}
+
+# Rewrites the OBS section of a LEF that the abstract writer gave with one
+# rectangle a layer. Layers that carry pins get the die minus their pins'
+# channels, every other layer keeps its whole-die rectangle.
+proc cut_back_obstructions {path} {
+    set block  [ord::get_db_block]
+    set tech   [[ord::get_db] getTech]
+    set dbu    [$tech getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set width  [expr {[$die xMax] - [$die xMin]}]
+    set height [expr {[$die yMax] - [$die yMin]}]
+    if {[$die xMin] != 0 || [$die yMin] != 0} {
+        error "die does not start at the origin"
+    }
+
+    set channels {}
+    foreach bterm [$block getBTerms] {
+        set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                dict lappend channels [$layer getName] [pin_channel $layer $shape $width $height $supply]
+            }
+        }
+    }
+
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> section]} {
+        error "no OBS section in $path"
+    }
+    lassign $section first last
+    set lines {}
+    set layer ""
+    foreach line [split [string range $text $first $last] "\n"] {
+        if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+            lappend lines $line
+        } elseif {[dict exists $channels $layer]} {
+            if {![regexp {^\s*RECT\s+0 0 (\S+) (\S+) ;} $line -> right top] ||
+                round($right * $dbu) != $width || round($top * $dbu) != $height} {
+                error "$layer obstruction is not one whole-die rectangle: $line"
+            }
+            foreach rectangle [die_minus [dict get $channels $layer] $width $height] {
+                lappend lines "     RECT  [join [lmap value $rectangle {microns $value $dbu}]] ;"
+            }
+        } else {
+            lappend lines $line
+        }
+    }
+
+    set file [open $path w]
+    puts -nonewline $file [string range $text 0 [expr {$first - 1}]]
+    puts -nonewline $file [join $lines "\n"]
+    puts -nonewline $file [string range $text [expr {$last + 1}] end]
+    close $file
+
+    dict for {layer list} $channels {
+        puts "abstract: $layer cut back around [llength $list] pin shapes"
+    }
+}
