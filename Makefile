@@ -146,6 +146,7 @@ FORCE:
 
 include flow/backend.mk
 include flow/views.mk
+include flow/chip_trial.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
