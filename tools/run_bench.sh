@@ -6,6 +6,8 @@
 set -uo pipefail
 
 out=${1:-build/bench}
+threads=${SIM_THREADS:-4}
+timeout_s=${SIM_TIMEOUT_S:-1800}
 mkdir -p "$out"
 
 python3 - > "$out/files.f" <<'PY'
@@ -17,7 +19,12 @@ for name in design["files"] + ["sim/fakeram7_64x256.v", "sim/fakeram_256x64.v", 
     print(name)
 PY
 
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# Further arguments replace the runs of design.json, one run each.
+if [ $# -gt 1 ]; then
+    runs=("${@:2}")
+else
+    mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 
 passed=0
 failed=0
@@ -25,16 +32,18 @@ index=0
 for run in "${runs[@]}"; do
     index=$((index + 1))
     log="$out/run$index.log"
+    start=$EPOCHREALTIME
     # shellcheck disable=SC2086
-    poppy sim -f "$out/files.f" --top merbabu_ske_tb --seed "$index" --timescale 1ns/1ps $run +period_ns=0.8889 \
-        > "$log" 2>&1
+    timeout "$timeout_s" poppy sim -f "$out/files.f" --top merbabu_ske_tb --seed "$index" --timescale 1ns/1ps \
+        --threads "$threads" $run +period_ns=0.8889 > "$log" 2>&1
     status=$?
+    seconds=$(awk -v start="$start" -v end="$EPOCHREALTIME" 'BEGIN { printf "%.1f", end - start }')
     if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
         passed=$((passed + 1))
-        echo "pass  $run"
+        echo "pass  $run ($seconds s)"
     else
         failed=$((failed + 1))
-        echo "FAIL  $run (exit $status, $log)"
+        echo "FAIL  $run (exit $status after $seconds s, $log)"
         tail -n 5 "$log"
     fi
 done
