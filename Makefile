@@ -147,6 +147,7 @@ FORCE:
 include flow/backend.mk
 include flow/views.mk
 include flow/chip_trial.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
