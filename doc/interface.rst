@@ -83,8 +83,9 @@ polarization ``p`` (X = 0, Y = 1) index them.
    ======================================== ==== =====================================
 
 All fields are two's complement except the taps, whose format is the tap
-table's (section 4.2). The coefficient pins are placed, from west to east, in
-the order ``coef_delay``, ``coef_taps``, ``coef_gain``, ``coef_phase``,
+table's (section 4.2). The gain and phase fields keep to the limits of the
+release (section 3.3). The coefficient pins are placed, from west to east,
+in the order ``coef_delay``, ``coef_taps``, ``coef_gain``, ``coef_phase``,
 ``coef_valid``, each field in ascending bit order. After a reset every
 coefficient output is 0 and ``coef_valid`` is low. A new set appears in the
 cycle in which ``coef_valid`` is high, and is held until the next set.
@@ -198,9 +199,26 @@ and the corrections are
    gain  = sat12(trunc(2048 * (P_I - P_Q) / S))
    phase = sat12(trunc(128 * Cs / S))
 
-where ``trunc`` rounds toward zero and ``sat12`` limits to -2048 to 2047.
-Both are 0 when ``S`` is 0. The front-end applies them to the quadrature
-tributary as ``Q' = Q * (1 + gain/2048) - I * phase/2048``.
+where ``trunc`` rounds toward zero and ``sat12`` limits the result to the
+range of the release. Both are 0 when ``S`` is 0. The front-end applies them
+to the quadrature tributary as ``Q' = Q * (1 + gain/2048) - I * phase/2048``.
+
+The limits of ``sat12`` are listed below for each release, and are the same
+for gain and phase.
+
+.. table:: Correction limits by release
+
+   ============ ======= =======
+   release      lower   upper
+   ============ ======= =======
+   1.0, 1.0.1   -2048   2047
+   1.1          -2047   2047
+   ============ ======= =======
+
+From release 1.1 the range is symmetric, because the front-end negates the
+coefficients of one polarization and -2048 has no 12-bit negation. A burst
+whose I tributary carries no power reaches the lower gain limit, and one
+whose Q equals -I at the measured skew reaches the lower phase limit.
 
 3.4 Delay coefficients
 ----------------------
