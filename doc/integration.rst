@@ -30,7 +30,7 @@ GDS, netlist and SPEF are built, never committed.
    ================ ================================================ ======================
    GDS              full layout, macro layouts merged
    LEF              abstract with pins, supply straps on M9,         ``SYMMETRY Y``
-                    M1 to M9 blocked over the whole block
+                    M1 to M9 blocked but for the pin channels
    Liberty          timing model, functional mode                    SS 0.63 V 100 C, FF
    Liberty          timing model, shift mode                         SS 0.63 V 100 C, FF
    netlist          gate-level Verilog with scan
@@ -51,14 +51,47 @@ delays. The ports that the SDCs bound by ``set_max_delay`` alone (both resets,
 and ``scan_in`` in the functional mode) keep that bound only in the SDC,
 because a setup arc of the model cannot express it.
 
+The models time the inputs of a gate that share one net one at a time, as
+the sign-off's timer does. The release 1.0 models timed them as switching
+together, and two AO32 gates whose inputs are tied in pairs, on the paths of
+``pkt_in_ready`` and ``pkt_out_ready``, made those ports 10 to 11 ps
+pessimistic at SS. Every port of the 1.0.1 models lies within 0.7 ps of the
+routed design.
+
+Every metal from M1 to M9 carries the block's wires or its supply mesh, so
+the abstract blocks each one over the whole block, except for a channel at
+each pin. A signal pin's channel runs from its edge to one clearance beyond
+the pin's inner end, and is one clearance wider than the pin on each side.
+The router spaces a wire from an obstruction by the obstruction's drawn width,
+so the clearance is the layer's spacing to wide metal (72 nm on M4 and M5),
+plus the overhang of a via's enclosure where there is one, and never less
+than one routing pitch. Each M4 and M5 channel is therefore 168 nm wide and
+reaches 195 nm into the block. Each M9 strap keeps a channel 1.0 um wider on
+each side over the whole height of the block, the spacing of wide M9 over
+that length, so that the chip's straps can run over it. The cut is made by
+``flow/abstract.tcl`` in the view session, from the pins of the final
+database and the wires of its DEF.
+
+One wire of another net lies inside a pin's channel in run r07. The wire
+of ``tap_data[724]`` runs on M5 24 nm east of ``tap_data[577]`` up to
+157.868 um, 82 nm short of the north edge, and turns onto M6 there. The
+abstract keeps these shapes blocked as they are, each with the width of a
+single wire for the spacing rules. Release 1.0 blocked M1 to M9 with one
+rectangle each, over every pin.
+
 The view check at the end of ``make views`` holds the views to the database.
 The LEF pins must equal the DEF's in layer, shape and edge, with both
 north-edge buses in the order of section 2, and the supply pins must be the
-DEF's M9 straps. The Liberty pins and directions must equal the netlist's
+DEF's M9 straps. No obstruction may enter a pin's channel or a strap's
+channel, except over a wire of another net, and every wire end and via of
+another net inside a channel must lie in an obstruction. Together with the
+channels the obstructions must cover each layer from M1 to M9. On the
+abstract of release 1.0 the check fails, with all 1,191 signal channels and
+all 58 strap channels entered. The Liberty pins and directions must equal the netlist's
 ports. The port timing of each model, mode and corner must lie within 2 ps
-on the optimistic side and 15 ps on the pessimistic side of the routed
+on the optimistic side and 3 ps on the pessimistic side of the routed
 design's, timed with the same constraints. ``make views-test`` spoils copies
-of the views in four ways and requires the check to fail on each.
+of the views in five ways and requires the check to fail on each.
 
 2 Pins
 ======

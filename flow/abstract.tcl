@@ -3,14 +3,14 @@
 # ==============================================================================
 
 # Channel clearances of one metal layer in database units: the width kept
-# free beside a pin, and the length kept free beyond its inner end. Each is
-# one routing pitch, or more where a via's enclosure on this layer, at the
-# layer's spacing, would reach further.
-proc channel_clearance {layer pin_width} {
-    set pitch   [$layer getPitch]
-    set spacing [$layer getSpacing]
-    set side    $pitch
-    set beyond  $pitch
+# free beside a pin, and the length kept free beyond its inner end. The router
+# spaces wires from an obstruction by the obstruction's drawn width, so the
+# clearance is the layer's spacing to wide metal over the channel's length,
+# plus any overhang of a via's enclosure, and never less than one pitch.
+proc channel_clearance {layer pin_width length} {
+    set spacing [$layer getSpacing 1000000 $length]
+    set side    [expr {max([$layer getPitch], $spacing)}]
+    set beyond  $side
     foreach via [[[ord::get_db] getTech] getVias] {
         foreach box [$via getBoxes] {
             if {[$box getTechLayer] ne $layer} {
@@ -32,8 +32,9 @@ proc channel_clearance {layer pin_width} {
 proc pin_channel {layer box width height supply} {
     lassign $box x0 y0 x1 y1
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    set pin_width [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
-    lassign [channel_clearance $layer $pin_width] side beyond
+    set pin_width  [expr {$vertical ? $x1 - $x0 : $y1 - $y0}]
+    set pin_length [expr {$supply ? ($vertical ? $height : $width) : ($vertical ? $y1 - $y0 : $x1 - $x0)}]
+    lassign [channel_clearance $layer $pin_width $pin_length] side beyond
     if {$supply} {
         if {$vertical} {
             return [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] $height]
@@ -50,6 +51,77 @@ proc pin_channel {layer box width height supply} {
         return [list [expr {$x0 - $side}] [expr {$y0 - $beyond}] [expr {$x1 + $side}] $height]
     }
     error "pin shape $box on [$layer getName] touches no edge of the die"
+}
+
+# Wire and via shapes of the routed nets within reach of the die's edges, as
+# {net layer xmin ymin xmax ymax} in database units, read from the final DEF.
+# Segments extend half their width past each end, as DEF routes do.
+proc edge_shapes {path reach width height} {
+    set tech [[ord::get_db] getTech]
+    set shapes {}
+    set file [open $path]
+    set in_nets 0
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS \d+} $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> net]} {
+            set net [string map {\\ ""} $net]
+        }
+        if {![regexp {(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \)(.*)$} $line -> layer_name x y rest]} {
+            continue
+        }
+        set found {}
+        if {[regexp {^ \( (\S+) (\S+) \)} $rest -> x2 y2]} {
+            set half [expr {[[$tech findLayer $layer_name] getWidth] / 2}]
+            set x2 [expr {$x2 eq "*" ? $x : $x2}]
+            set y2 [expr {$y2 eq "*" ? $y : $y2}]
+            lappend found [list $net $layer_name [expr {min($x, $x2) - $half}] [expr {min($y, $y2) - $half}] \
+                [expr {max($x, $x2) + $half}] [expr {max($y, $y2) + $half}]]
+        } elseif {[regexp {^ RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $rest -> a b c d]} {
+            lappend found [list $net $layer_name [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        } elseif {[regexp {^ (\S+)} $rest -> via_name]} {
+            set via [$tech findVia $via_name]
+            if {$via eq "NULL"} {
+                error "unknown via $via_name in $path"
+            }
+            foreach box [$via getBoxes] {
+                lappend found [list $net [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+                    [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+        foreach shape $found {
+            lassign $shape net layer_name x0 y0 x1 y1
+            if {$x0 < $reach || $x1 > $width - $reach || $y0 < $reach || $y1 > $height - $reach} {
+                lappend shapes $shape
+            }
+        }
+    }
+    close $file
+    if {!$in_nets} {
+        error "no NETS section in $path"
+    }
+    return $shapes
+}
+
+# Shapes of other nets inside a channel, cut to the channel. They stay
+# blocked, each with its own width for the spacing rules, because most are
+# minimum-width wires beside the pin.
+proc intruders {channel shapes} {
+    lassign $channel x0 y0 x1 y1
+    set found {}
+    foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            lappend found [list [expr {max($sx0, $x0)}] [expr {max($sy0, $y0)}] \
+                [expr {min($sx1, $x1)}] [expr {min($sy1, $y1)}]]
+        }
+    }
+    return $found
 }
 
 # The die minus the channels, as rectangles. The die is cut into bands at
@@ -115,7 +187,7 @@ proc microns {value dbu} {
 # Rewrites the OBS section of a LEF that the abstract writer gave with one
 # rectangle a layer. Layers that carry pins get the die minus their pins'
 # channels, every other layer keeps its whole-die rectangle.
-proc cut_back_obstructions {path} {
+proc cut_back_obstructions {path def_path} {
     set block  [ord::get_db_block]
     set tech   [[ord::get_db] getTech]
     set dbu    [$tech getDbUnitsPerMicron]
@@ -126,15 +198,46 @@ proc cut_back_obstructions {path} {
         error "die does not start at the origin"
     }
 
-    set channels {}
+    set pins {}
+    set reach 0
     foreach bterm [$block getBTerms] {
         set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]
                 set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                dict lappend channels [$layer getName] [pin_channel $layer $shape $width $height $supply]
+                set channel [pin_channel $layer $shape $width $height $supply]
+                lappend pins [list [$bterm getName] [$layer getName] $shape $channel $supply]
+                if {!$supply} {
+                    lassign $channel x0 y0 x1 y1
+                    set reach [expr {max($reach, min($x1, $width - $x0, $y1, $height - $y0))}]
+                }
             }
+        }
+    }
+
+    set others {}
+    foreach shape [edge_shapes $def_path $reach $width $height] {
+        dict lappend others [lindex $shape 1] $shape
+    }
+    set channels {}
+    set blocked {}
+    foreach item $pins {
+        lassign $item name layer_name shape channel supply
+        dict lappend channels $layer_name $channel
+        if {$supply || ![dict exists $others $layer_name]} {
+            continue
+        }
+        set foreign {}
+        foreach other [dict get $others $layer_name] {
+            if {[lindex $other 0] ne $name} {
+                lappend foreign [lrange $other 2 end]
+            }
+        }
+        set found [intruders $channel $foreign]
+        if {[llength $found]} {
+            dict lappend blocked $layer_name {*}$found
+            puts "abstract: $name channel holds [llength $found] shapes of other nets"
         }
     }
 
@@ -157,6 +260,14 @@ proc cut_back_obstructions {path} {
             }
             foreach rectangle [die_minus [dict get $channels $layer] $width $height] {
                 lappend lines "     RECT  [join [lmap value $rectangle {microns $value $dbu}]] ;"
+            }
+            if {[dict exists $blocked $layer]} {
+                foreach rectangle [dict get $blocked $layer] {
+                    lassign $rectangle x0 y0 x1 y1
+                    set narrow [microns [expr {max(min($x1 - $x0, $y1 - $y0), [[$tech findLayer $layer] getWidth])}] $dbu]
+                    lappend lines "    LAYER $layer DESIGNRULEWIDTH $narrow ;"
+                    lappend lines "     RECT  [join [lmap value $rectangle {microns $value $dbu}]] ;"
+                }
             }
         } else {
             lappend lines $line

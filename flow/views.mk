@@ -6,6 +6,7 @@ VIEWS_DIR      := build/views
 COMMITTED_DIR  := views
 VIEW_MODES     := func shift
 VIEW_CORNERS   := SS FF
+MODEL_TIMER    := tools/model_timer.tcl
 
 UNDRIVEN_DIR    = $(VIEWS_DIR)/undriven
 PORT_TIMING_DIR = $(VIEWS_DIR)/port_timing
@@ -25,7 +26,7 @@ views: $(VIEWS_DIR)/done
 
 $(VIEWS_DIR)/inputs.sha: $(ROUTE_DIR)/done $(FINAL_DIR)/done FORCE | build
 	$(call stamp,$(foreach type,odb def spef v gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
-	    $(SETTINGS) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
+	    $(SETTINGS) $(MODEL_TIMER) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -47,7 +48,7 @@ endef
 # $(call model_session,MODE,CORNER): a mode's timing model at one corner.
 define model_session
 	$(call view_session,$(session_corner_$(2)),$(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc, \
-	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$(VIEWS_DIR)/$(1)_$(2).log)
+	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEW_TIMER=$(MODEL_TIMER),$(VIEWS_DIR)/$(1)_$(2).log)
 
 endef
 
@@ -74,6 +75,7 @@ endef
 
 # The timing models are written from copies of the mode constraints without
 # port drivers, because the model adds the clock port's driver to every arc.
+# Their sessions take the router's timer settings from $(MODEL_TIMER).
 #
 # The constraints for the chip keep the drivers. They are written at the slow
 # corner, where the port budgets are measured, so that each port's reference

@@ -79,7 +79,11 @@ proc put_banner {path first middle close} {
     close $file
 }
 
+# The router's own timer settings for the model come from tools/. They time
+# the inputs of a gate that share one net one by one, as the sign-off's timer
+# does, because the router's default made the models pessimistic at SS.
 if {[info exists ::env(VIEW_LIB)]} {
+    source $::env(VIEW_TIMER)
     set library [file rootname [file tail $::env(VIEW_LIB)]]
     write_timing_model -scene $corner -library_name $library $::env(VIEW_LIB)
     put_banner $::env(VIEW_LIB) "/*" " *" " */"
@@ -93,7 +97,7 @@ if {[info exists ::env(VIEW_LIB)]} {
 if {[info exists ::env(VIEW_LEF)]} {
     source [file dirname [info script]]/abstract.tcl
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-    cut_back_obstructions $::env(VIEW_LEF)
+    cut_back_obstructions $::env(VIEW_LEF) $::env(FINAL_DIR)/$design.def
     set file [open $::env(VIEW_LEF)]
     set text [read $file]
     close $file

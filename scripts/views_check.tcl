@@ -18,7 +18,7 @@ set corners      {SS FF}
 # (optimistic) or below it (pessimistic). Optimism hides misses at the chip,
 # so it is held to rounding. Pessimism only costs the chip margin.
 set optimism_limit  2.0
-set pessimism_limit 15.0
+set pessimism_limit 3.0
 
 set passed 0
 set failed 0
@@ -280,16 +280,17 @@ foreach {net type} {VDD POWER VSS GROUND} {
 # one clearance wider than the pin on each side. The clearance is a routing
 # pitch, or the layer's spacing plus a via's enclosure where that is more. A
 # supply strap's channel spans the die along the strap.
-proc clearances {layer across} {
-    set side   [$layer getPitch]
-    set beyond [$layer getPitch]
+proc clearances {layer across length} {
+    set spacing [$layer getSpacing 1000000 $length]
+    set side    [expr {max([$layer getPitch], $spacing)}]
+    set beyond  $side
     foreach via [[[ord::get_db] getTech] getVias] {
         foreach box [$via getBoxes] {
             if {[$box getTechLayer] eq $layer} {
                 set narrow [expr {min([$box getDX], [$box getDY])}]
                 set long   [expr {max([$box getDX], [$box getDY])}]
-                set side   [expr {max($side, ($narrow - $across) / 2 + [$layer getSpacing])}]
-                set beyond [expr {max($beyond, $long / 2 + [$layer getSpacing])}]
+                set side   [expr {max($side, ($narrow - $across) / 2 + $spacing)}]
+                set beyond [expr {max($beyond, $long / 2 + $spacing)}]
             }
         }
     }
@@ -305,7 +306,8 @@ dict for {name shapes} $def_pins {
         set layer [$tech findLayer $layer_name]
         set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
         set across [expr {round(($vertical ? $x1 - $x0 : $y1 - $y0) * $dbu / 1000.0)}]
-        lassign [clearances $layer $across] side beyond
+        set length [expr {$strap ? ($vertical ? $top : $right) : ($vertical ? $y1 - $y0 : $x1 - $x0)}]
+        lassign [clearances $layer $across [expr {round($length * $dbu / 1000.0)}]] side beyond
         if {$strap && $vertical} {
             set channel [list [expr {$x0 - $side}] 0 [expr {$x1 + $side}] $top]
         } elseif {$strap} {
@@ -362,6 +364,73 @@ proc covered {rectangles right top} {
     return 1
 }
 
+# Wire ends and vias of other nets inside a channel, from the routed design.
+# The abstract must keep each of them blocked, and may block a channel only
+# where one lies.
+set reach 0
+dict for {layer_name ways} $channels {
+    foreach way $ways {
+        lassign $way name x0 y0 x1 y1
+        if {$name ni {VDD VSS}} {
+            set reach [expr {max($reach, min($x1, $right - $x0, $y1, $top - $y0))}]
+        }
+    }
+}
+set intruders {}
+set points 0
+set file [open $final/$design.def]
+set in_nets 0
+while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS \d+} $line]
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+        set net [string map {\\ ""} $net]
+    }
+    if {![regexp {(?:ROUTED|NEW) M(\d+) (.*)$} $line -> number rest] ||
+        (![dict exists $channels M$number] && ![dict exists $channels M[expr {$number + 1}]])} {
+        continue
+    }
+    set layers [list M$number]
+    if {[regexp {\)\s+[Vv][Ii][Aa]} $rest]} {
+        lappend layers M[expr {$number + 1}]
+    }
+    set x ""
+    set y ""
+    set ends [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest]
+    if {[regexp {^\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $rest \
+            -> px py a b c d]} {
+        set ends [list - $px $py - [expr {$px + ($a + $c) / 2}] [expr {$py + ($b + $d) / 2}]]
+    }
+    foreach {-> px py} $ends {
+        if {$px ne "*"} { set x [expr {round($px * $scale)}] }
+        if {$py ne "*"} { set y [expr {round($py * $scale)}] }
+        if {min($x, $right - $x, $y, $top - $y) > $reach} {
+            continue
+        }
+        incr points
+        foreach layer_name $layers {
+            if {![dict exists $channels $layer_name]} {
+                continue
+            }
+            foreach way [dict get $channels $layer_name] {
+                lassign $way name x0 y0 x1 y1
+                if {$name ne $net && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    dict lappend intruders $name [list $layer_name $x $y $net]
+                }
+            }
+        }
+    }
+}
+close $file
+if {!$in_nets} {
+    error "no NETS section in $final/$design.def"
+}
+
 set top_number [string range $top_layer 1 end]
 set open_layers {}
 set entered {}
@@ -376,9 +445,20 @@ for {set number 1} {$number <= $top_number} {incr number} {
     }
     foreach way $ways {
         lassign $way name x0 y0 x1 y1
+        set causes [expr {[dict exists $intruders $name] ? [dict get $intruders $name] : {}}]
         foreach block $blocks {
             lassign $block bx0 by0 bx1 by1
-            if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+            if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+                continue
+            }
+            set held 0
+            foreach cause $causes {
+                lassign $cause cause_layer px py
+                if {$cause_layer eq $layer_name && $px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+                    set held 1
+                }
+            }
+            if {!$held} {
                 lappend entered $name
                 if {$name in {VDD VSS}} {
                     incr straps_entered
@@ -403,10 +483,33 @@ dict for {layer_name ways} $channels {
     }
 }
 
+# Every wire end and via of another net in a channel lies in an obstruction.
+set exposed {}
+set intruding 0
+dict for {name causes} $intruders {
+    foreach cause $causes {
+        lassign $cause layer_name px py net
+        incr intruding
+        set held 0
+        foreach block [expr {[dict exists $obstructions $layer_name] ? [dict get $obstructions $layer_name] : {}}] {
+            lassign $block bx0 by0 bx1 by1
+            if {$px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+                set held 1
+                break
+            }
+        }
+        if {!$held} {
+            lappend exposed "$net in $name"
+        }
+    }
+}
+
 judge "lef obstructions" [expr {![llength $open_layers]}] \
     "M1 to $top_layer blocked over the die but for the pin channels[listing open $open_layers]"
 judge "lef pin channels free" [expr {$pins_entered == 0}] \
-    "$pins_entered of $signal_channels signal pin channels entered by an obstruction[listing "" $entered]"
+    "$pins_entered of $signal_channels signal pin channels entered by an obstruction over no other net[listing "" $entered]"
+judge "lef other nets blocked" [expr {$points > 0 && ![llength $exposed]}] \
+    "$intruding of $points wire ends and vias near an edge lie in another pin's channel, [llength $exposed] not blocked[listing "" [lsort -unique $exposed]]"
 judge "lef supply straps free" [expr {$straps_entered == 0 && $strap_channels > 0}] \
     "$straps_entered of $strap_channels strap channels on $top_layer entered by an obstruction"
 
