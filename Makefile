@@ -153,7 +153,7 @@ include eco/eco.mk
 # Feed points and pictures
 # ------------------------------------------------------------------------------
 
-.PHONY: ir-sources-check pictures
+.PHONY: ir-sources-check pictures database-check
 
 IR_CASE := tests/cases/ir_sources
 
@@ -164,6 +164,14 @@ ir-sources-check: $(FINAL_DIR)/done
 	    | grep '^FAIL feed_points_on_straps .*(22.000, 25.000) off every strap' > /dev/null \
 	    && echo "moved-point case fails on its moved point, as it must"
 	python3 scripts/ir_sources_check.py signoff/$(DESIGN_NAME).toml $(FINAL_DIR)/$(DESIGN_NAME).def
+
+# The layout database of release 1.0 stays as it was, byte for byte, with
+# the GDS compared without its record dates.
+DATABASE_FILES := $(foreach type,odb def v spef gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type))
+
+database-check: $(FINAL_DIR)/done
+	python3 scripts/database_hash.py $(DATABASE_FILES) | diff <(grep -v '^#' runs/release_1.0.sha256) - \
+	    && echo "database-check: $(words $(DATABASE_FILES)) files equal those of release 1.0"
 
 # Both pictures are rewritten on every call and committed by hand.
 pictures: $(FINAL_DIR)/done
