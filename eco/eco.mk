@@ -11,7 +11,7 @@ ECO_INPUTS   = $(sort $(shell find rtl model tb tests/cases sim -type f -not -pa
 ECO_PYTHON  := PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3
 ECO_RUNNER  := $(CURDIR)/tools/run_bench.sh
 
-.PHONY: eco-src eco-model-check eco-test eco-case-old
+.PHONY: eco-src eco-design eco-model-check eco-test eco-case-old
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -33,6 +33,23 @@ $(ECO_SRC)/done: $(ECO_DIR)/src.sha
 	    patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
 	touch $@
+
+# The sign-off reads the design from the project's root, so the patched
+# copy's description names its files by their path from there, and every
+# bench run takes its cases from the copy.
+eco-design: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/done
+	$(ECO_PYTHON) -c 'import json, sys; \
+	    root, source, target = sys.argv[1:]; \
+	    design = json.load(open(source)); \
+	    design["files"] = [root + "/" + name for name in design["files"]]; \
+	    bench = design["bench"]; \
+	    bench["files"] = [root + "/" + name for name in bench["files"]]; \
+	    bench["data"] = [root + "/" + name for name in bench["data"]]; \
+	    bench["plusargs"] = [run + " +cases=" + root + "/tests/cases/" for run in bench["plusargs"]]; \
+	    design["model"] = root + "/" + design["model"]; \
+	    json.dump(design, open(target, "w"), indent=2)' $(ECO_SRC) $(ECO_SRC)/design.json $@
 
 # ------------------------------------------------------------------------------
 # Model and cases
