@@ -148,6 +148,7 @@ include flow/backend.mk
 include flow/views.mk
 include flow/chip_trial.mk
 include eco/eco.mk
+include eco/layout.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
