@@ -14,6 +14,7 @@ ECO_FINAL_DIR     := $(ECO_DIR)/final
 # the ECO stage checks that it exists instead of depending on its stage.
 ECO_BASE_DB       := $(FINAL_DIR)/$(DESIGN_NAME).odb
 ECO_BASE_SPEF     := $(FINAL_DIR)/$(DESIGN_NAME).spef
+ECO_BASE_DEF      := $(FINAL_DIR)/$(DESIGN_NAME).def
 
 .PHONY: eco-rtl eco-synth eco-route eco-layout
 
@@ -33,8 +34,9 @@ $(PATCHED_SYNTH_DIR)/inputs.sha: $(PATCHED_RTL_DIR)/done FORCE | build
 	$(call stamp,$(PATCHED_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SETTINGS),$(STAGE_SETTINGS))
 
 $(ECO_ROUTE_DIR)/inputs.sha: FORCE | build
-	@test -f $(ECO_BASE_DB) -a -f $(ECO_BASE_SPEF) || { echo "eco: the release layout is missing, make gds builds it"; exit 1; }
-	$(call stamp,$(ECO_BASE_DB) $(ECO_BASE_SPEF) $(SDC_FILES) $(BACKEND_SETTINGS) flow/eco.tcl,$(STAGE_SETTINGS))
+	@test -f $(ECO_BASE_DB) -a -f $(ECO_BASE_SPEF) -a -f $(ECO_BASE_DEF) || { echo "eco: the release layout is missing, make gds builds it"; exit 1; }
+	$(call stamp,$(ECO_BASE_DB) $(ECO_BASE_SPEF) $(ECO_BASE_DEF) $(SDC_FILES) $(BACKEND_SETTINGS) flow/eco.tcl \
+	    flow/abstract.tcl,$(STAGE_SETTINGS))
 
 $(ECO_FINAL_DIR)/inputs.sha: $(ECO_ROUTE_DIR)/done FORCE | build
 	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(BACKEND_SETTINGS) flow/gds.py,$(STAGE_SETTINGS))
@@ -65,7 +67,7 @@ $(PATCHED_SYNTH_DIR)/done: $(PATCHED_SYNTH_DIR)/inputs.sha
 $(ECO_ROUTE_DIR)/done: $(ECO_ROUTE_DIR)/inputs.sha
 	rm -f $@
 	mkdir -p $(ECO_FINAL_DIR)
-	BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) RESULT_DIR=$(ECO_ROUTE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
+	BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) BASE_DEF=$(ECO_BASE_DEF) RESULT_DIR=$(ECO_ROUTE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
 	    $(call lay_out,flow/eco.tcl) > $(ECO_ROUTE_DIR)/eco.log 2>&1 || $(call failed,$(ECO_ROUTE_DIR)/eco.log)
 	$(call clock_report,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def,$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef) \
 	    > $(ECO_FINAL_DIR)/clock.rpt 2>&1 || $(call failed,$(ECO_FINAL_DIR)/clock.rpt)
@@ -82,3 +84,22 @@ $(ECO_FINAL_DIR)/done: $(ECO_FINAL_DIR)/inputs.sha
 # ------------------------------------------------------------------------------
 
 include tools/eco_equiv.mk
+
+# ------------------------------------------------------------------------------
+# Views of the ECO layout
+# ------------------------------------------------------------------------------
+
+# The same view steps and check as for the release layout, into a folder of
+# their own. The committed views follow the ECO layout from release 1.1.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views eco-views-test eco-views-update
+
+eco-views: $(ECO_FINAL_DIR)/done
+	$(MAKE) views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)
+
+eco-views-test: eco-views
+	$(MAKE) views-test VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)
+
+eco-views-update: eco-views
+	$(MAKE) views-update VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)

@@ -108,16 +108,15 @@ proc edge_shapes {path reach width height} {
     return $shapes
 }
 
-# Shapes of other nets inside a channel, cut to the channel. They stay
-# blocked, each with its own width for the spacing rules, because most are
-# minimum-width wires beside the pin.
-proc intruders {channel shapes} {
+# Shapes of other nets inside a channel, cut to the channel, as {net xmin
+# ymin xmax ymax}.
+proc intruders {name channel shapes} {
     lassign $channel x0 y0 x1 y1
     set found {}
     foreach shape $shapes {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-            lappend found [list [expr {max($sx0, $x0)}] [expr {max($sy0, $y0)}] \
+        lassign $shape net layer_name sx0 sy0 sx1 sy1
+        if {$net ne $name && $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            lappend found [list $net [expr {max($sx0, $x0)}] [expr {max($sy0, $y0)}] \
                 [expr {min($sx1, $x1)}] [expr {min($sy1, $y1)}]]
         }
     }
@@ -184,61 +183,84 @@ proc microns {value dbu} {
     return [string trimright [string trimright [format %.3f [expr {$value / double($dbu)}]] 0] .]
 }
 
-# Rewrites the OBS section of a LEF that the abstract writer gave with one
-# rectangle a layer. Layers that carry pins get the die minus their pins'
-# channels, every other layer keeps its whole-die rectangle.
-proc cut_back_obstructions {path def_path} {
-    set block  [ord::get_db_block]
-    set tech   [[ord::get_db] getTech]
-    set dbu    [$tech getDbUnitsPerMicron]
-    set die    [$block getDieArea]
-    set width  [expr {[$die xMax] - [$die xMin]}]
-    set height [expr {[$die yMax] - [$die yMin]}]
+# Every pin shape of the block with its channel, as {pin layer shape channel
+# supply}, and the shapes of other nets in each signal channel, as a dict
+# from the pin to {layer net xmin ymin xmax ymax} items.
+proc pin_channels {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
     if {[$die xMin] != 0 || [$die yMin] != 0} {
         error "die does not start at the origin"
     }
-
     set pins {}
-    set reach 0
     foreach bterm [$block getBTerms] {
         set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]
                 set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                set channel [pin_channel $layer $shape $width $height $supply]
+                set channel [pin_channel $layer $shape [$die xMax] [$die yMax] $supply]
                 lappend pins [list [$bterm getName] [$layer getName] $shape $channel $supply]
-                if {!$supply} {
-                    lassign $channel x0 y0 x1 y1
-                    set reach [expr {max($reach, min($x1, $width - $x0, $y1, $height - $y0))}]
-                }
             }
         }
     }
+    return $pins
+}
 
+proc channel_intruders {pins def_path} {
+    set die    [[ord::get_db_block] getDieArea]
+    set width  [$die xMax]
+    set height [$die yMax]
+    set reach 0
+    foreach item $pins {
+        lassign $item name layer_name shape channel supply
+        if {!$supply} {
+            lassign $channel x0 y0 x1 y1
+            set reach [expr {max($reach, min($x1, $width - $x0, $y1, $height - $y0))}]
+        }
+    }
     set others {}
     foreach shape [edge_shapes $def_path $reach $width $height] {
         dict lappend others [lindex $shape 1] $shape
     }
-    set channels {}
-    set blocked {}
+    set found {}
     foreach item $pins {
         lassign $item name layer_name shape channel supply
-        dict lappend channels $layer_name $channel
         if {$supply || ![dict exists $others $layer_name]} {
             continue
         }
-        set foreign {}
-        foreach other [dict get $others $layer_name] {
-            if {[lindex $other 0] ne $name} {
-                lappend foreign [lrange $other 2 end]
-            }
+        foreach intruder [intruders $name $channel [dict get $others $layer_name]] {
+            dict lappend found $name [list $layer_name {*}$intruder]
         }
-        set found [intruders $channel $foreign]
-        if {[llength $found]} {
-            dict lappend blocked $layer_name {*}$found
-            puts "abstract: $name channel holds [llength $found] shapes of other nets"
+    }
+    return $found
+}
+
+# Rewrites the OBS section of a LEF that the abstract writer gave with one
+# rectangle a layer. Layers that carry pins get the die minus their pins'
+# channels, and the shapes of other nets inside a channel stay blocked.
+# Every other layer keeps its whole-die rectangle.
+proc cut_back_obstructions {path def_path} {
+    set block  [ord::get_db_block]
+    set tech   [[ord::get_db] getTech]
+    set dbu    [$tech getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set width  [$die xMax]
+    set height [$die yMax]
+
+    set pins [pin_channels]
+    set channels {}
+    foreach item $pins {
+        lassign $item name layer_name shape channel supply
+        dict lappend channels $layer_name $channel
+    }
+    set blocked {}
+    dict for {name items} [channel_intruders $pins $def_path] {
+        foreach item $items {
+            lassign $item layer_name net x0 y0 x1 y1
+            dict lappend blocked $layer_name [list $x0 $y0 $x1 $y1]
         }
+        puts "abstract: $name channel holds [llength $items] shapes of other nets"
     }
 
     set file [open $path]

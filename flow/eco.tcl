@@ -410,6 +410,52 @@ write_db $result/eco_place.odb
 elapsed "placement"
 
 # ------------------------------------------------------------------------------
+# Pin channels
+# ------------------------------------------------------------------------------
+
+# A wire of another net beside a pin, inside the pin's channel, lies in the
+# end-of-line keep-out of the chip's wire on that pin. Each such net is routed
+# anew, with the channel blocked beside the pin while it is routed.
+source flow/abstract.tcl
+set pins [pin_channels]
+set channel_blockages {}
+set cleared {}
+dict for {name items} [channel_intruders $pins $::env(BASE_DEF)] {
+    foreach item $pins {
+        lassign $item pin layer_name shape channel supply
+        if {$pin ne $name} {
+            continue
+        }
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set spacing [$layer getSpacing]
+        lassign $shape px0 py0 px1 py1
+        lassign $channel cx0 cy0 cx1 cy1
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set sides [list [list $cx0 $cy0 [expr {$px0 - $spacing}] $cy1] [list [expr {$px1 + $spacing}] $cy0 $cx1 $cy1]]
+        } else {
+            set sides [list [list $cx0 $cy0 $cx1 [expr {$py0 - $spacing}]] [list $cx0 [expr {$py1 + $spacing}] $cx1 $cy1]]
+        }
+        # At the drawn width the router would space the pin's own wire from
+        # the blockage as from wide metal, so it takes the width of one wire.
+        foreach side $sides {
+            set blockage [odb::dbObstruction_create $block $layer {*}$side]
+            $blockage setEffectiveWidth [$layer getWidth]
+            lappend channel_blockages $blockage
+        }
+    }
+    foreach item $items {
+        set net [$block findNet [lindex $item 1]]
+        if {$net eq "NULL"} {
+            error "ECO: net [lindex $item 1] in the channel of $name is not in the database"
+        }
+        touch $net
+        lappend cleared "[plain_name $net] from $name"
+    }
+}
+set cleared [lsort -unique $cleared]
+puts "ECO: [llength $cleared] nets cleared from pin channels: [join $cleared {, }]"
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
@@ -428,6 +474,10 @@ elapsed "global route"
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $result/route_drc.rpt -verbose 1
+
+foreach blockage $channel_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 write_db $result/eco_detailed_route.odb
 elapsed "detailed route"
@@ -568,6 +618,7 @@ foreach entry [lsort -unique $tapped] {
     puts $file [format "  %-60s %-12s %s" {*}$entry]
 }
 puts $file "\nCells removed: $swept"
+puts $file "\nNets cleared from pin channels: $cleared"
 puts $file "\nNets rerouted: [lsort -dictionary [lmap net [dict values $touched] {plain_name $net}]]"
 puts $file "\nOther nets with moved wires: [lsort -dictionary $neighbours]"
 close $file

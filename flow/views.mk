@@ -6,6 +6,7 @@ VIEWS_DIR      := build/views
 COMMITTED_DIR  := views
 VIEW_MODES     := func shift
 VIEW_CORNERS   := SS FF
+VIEW_FROM      ?= $(FINAL_DIR)
 MODEL_TIMER    := tools/model_timer.tcl
 
 UNDRIVEN_DIR    = $(VIEWS_DIR)/undriven
@@ -24,8 +25,8 @@ views: $(VIEWS_DIR)/done
 # Input stamp
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/inputs.sha: $(ROUTE_DIR)/done $(FINAL_DIR)/done FORCE | build
-	$(call stamp,$(foreach type,odb def spef v gds,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
+$(VIEWS_DIR)/inputs.sha: $(VIEW_FROM)/done FORCE | build
+	$(call stamp,$(foreach type,odb def spef v gds,$(VIEW_FROM)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
 	    $(SETTINGS) $(MODEL_TIMER) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
 
 # ------------------------------------------------------------------------------
@@ -34,7 +35,7 @@ $(VIEWS_DIR)/inputs.sha: $(ROUTE_DIR)/done $(FINAL_DIR)/done FORCE | build
 
 # $(call view_session,CORNER,SDC,OUTPUTS,LOG): one router session on the
 # routed design.
-view_session = VIEW_CORNER=$(1) VIEW_SDC=$(2) FINAL_DIR=$(FINAL_DIR) $(3) \
+view_session = VIEW_CORNER=$(1) VIEW_SDC=$(2) FINAL_DIR=$(VIEW_FROM) $(3) \
     $(call lay_out,flow/views.tcl) > $(4) 2>&1 || $(call failed,$(4))
 
 # $(call undriven,MODE): a mode's constraints without port drivers.
@@ -96,11 +97,11 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	    VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef,$(VIEWS_DIR)/lef.log)
 	$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode)))
 	! grep -n -E '^\s*source\b|^[^#]*(/opt/|\.sdc\b|\.tcl\b|::env)' $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
-	cp $(foreach type,gds v spef,$(FINAL_DIR)/$(DESIGN_NAME).$(type)) $(VIEWS_DIR)/
+	cp $(foreach type,gds v spef,$(VIEW_FROM)/$(DESIGN_NAME).$(type)) $(VIEWS_DIR)/
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	    $(call port_timing,$(mode),$(corner),flat,PORT_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
+	    $(call port_timing,$(mode),$(corner),flat,PORT_DEF=$(VIEW_FROM)/$(DESIGN_NAME).def PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
 	    $(call port_timing,$(mode),$(corner),model,PORT_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib PORT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef)))
-	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init scripts/views_check.tcl \
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init scripts/views_check.tcl \
 	    > $(VIEWS_DIR)/check.log 2>&1 || $(call failed,$(VIEWS_DIR)/check.log)
 	grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_DIR)/check.log
 	touch $@
@@ -143,7 +144,7 @@ views-test: $(VIEWS_DIR)/done
 	    sed -f $(BAD_CASE)/$$edit $$source > $(BAD_VIEWS_DIR)/$$file; \
 	    ! cmp -s $$source $(BAD_VIEWS_DIR)/$$file || { echo "$$edit left $$file unchanged"; exit 1; }; \
 	done
-	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init \
+	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init \
 	    scripts/views_check.tcl > $(BAD_VIEWS_DIR)/check.log 2>&1; test $$? -eq 1 || $(call failed,$(BAD_VIEWS_DIR)/check.log)
 	grep '^FAIL' $(BAD_VIEWS_DIR)/check.log | cut -c6-39 | sed 's/ *$$//' \
 	    | diff <(grep -v '^#' $(BAD_CASE)/failures.txt) -
