@@ -262,13 +262,13 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-            set layer [[$shape getTechLayer] getName]
-            if {$layer in {M8 M9}} {
-                lappend wire_faults "[$net getName] on $layer"
-                break
-            }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [[$decoder getLayer] getName]
+        if {$layer in {M8 M9}} {
+            lappend wire_faults "[$net getName] on $layer"
+            break
         }
     }
 }
