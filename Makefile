@@ -184,16 +184,18 @@ pictures: $(FINAL_DIR)/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole block to GDS and views, then the sign-off command and the
-# project's own checks of the targets that it does not measure. Every step
+# The release layout and its saturation ECO to GDS and views, then for each
+# the sign-off command and the project's own checks of the targets that it
+# does not measure. Every step
 # runs; the target fails if any of them failed. SIGNOFF_FLAGS passes
 # --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds views
+signoff: gds views eco-layout eco-views eco-design
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) database-check || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) ir-sources-check || status=1; \
 	SKE_DEF=build/final/$(DESIGN_NAME).def openroad -exit -no_init scripts/design_figures.tcl \
@@ -203,4 +205,6 @@ signoff: gds views
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

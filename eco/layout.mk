@@ -103,3 +103,32 @@ eco-views-test: eco-views
 
 eco-views-update: eco-views
 	$(MAKE) views-update VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)
+
+# ------------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ------------------------------------------------------------------------------
+
+# The checks of the release layout, run on the ECO's placed and final DEF and
+# on its netlist, each into a folder of its own. Every one runs; the target
+# fails if any failed. The ECO's placed DEF holds the clock tree and the
+# repair buffers of the routed release, so its utilization is held to the
+# routed window, up to 56 %, where the release's placement is held to 54 %.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_FINAL_DIR)/done $(ECO_DIR)/design.json
+	mkdir -p $(ECO_CHECK_DIR)
+	status=0; \
+	SKE_DEF=$(ECO_ROUTE_DIR)/eco_place.def SKE_UTIL_MAX=56 $(OPENROAD) -exit -no_init scripts/layout_check.tcl \
+	    | tee $(ECO_CHECK_DIR)/layout_check.log || status=1; \
+	python3 scripts/ir_sources_check.py signoff/$(DESIGN_NAME)_eco.toml $(ECO_FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
+	SKE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(OPENROAD) -exit -no_init scripts/design_figures.tcl \
+	    > $(ECO_CHECK_DIR)/design_figures.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|FIGURE)" $(ECO_CHECK_DIR)/design_figures.log; \
+	grep -E "^(SS|FF|[0-9]+ passed)" $(ECO_FINAL_DIR)/clock.rpt || status=1; \
+	$(MAKE) eco-equiv eco-diff || status=1; \
+	$(MAKE) scan-sim fourstate-sim SIM_DIR=$(ECO_DIR)/sim SIM_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
+	    RTL_FILES="$(PATCHED_RTL_FILES)" || status=1; \
+	$(MAKE) chip-trial CHIP_TRIAL_DIR=$(ECO_DIR)/chip_trial || status=1; \
+	exit $$status

@@ -406,7 +406,8 @@ if {[llength $moved] > 0} {
 }
 check_placement -verbose
 
-write_db $result/eco_place.odb
+write_db  $result/eco_place.odb
+write_def $result/eco_place.def
 elapsed "placement"
 
 # ------------------------------------------------------------------------------

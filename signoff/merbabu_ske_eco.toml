@@ -1,0 +1,62 @@
+# ==============================================================================
+# merbabu_ske_eco.toml : sign-off of the saturation ECO, release 1.1
+# ==============================================================================
+
+include  = ["signoff/merbabu_ske.limits.toml", "signoff/merbabu_ske.common.toml"]
+name     = "merbabu_ske-eco"
+design   = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/merbabu_ske.v"
+def   = "build/eco/final/merbabu_ske.def"
+gds   = "build/eco/final/merbabu_ske.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the routed release 1.0.1 layout. Its new cells are
+# placed between locked old cells, and only fill gives way to them.
+[frozen]
+start  = "build/final/merbabu_ske.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "only the ECO's own gates are added; old cells are locked while they are placed"
+
+# Bounds from the ECO's construction (runs/r11_eco.rst): 12 gates a word
+# for 4 words, 2 condition gates a word and a 6-gate zero test a correction;
+# 48 D nets, 68 new nets, 56 tapped source nets and 1 net cleared from a pin
+# channel, with up to 7 neighbours that the router pushes aside.
+[[goal]]
+figure = "cells_added"
+max    = 68
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 180
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# From release 1.1 the views under views/ are those of the ECO layout,
+# renewed by make eco-views-update.
+[[rebuilt]]
+committed = "views/merbabu_ske.lef"
+built     = "build/eco/views/merbabu_ske.lef"
+
+[[rebuilt]]
+committed = "views/merbabu_ske_*.lib"
+built     = "build/eco/views/merbabu_ske_*.lib"
