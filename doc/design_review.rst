@@ -461,3 +461,23 @@ A copy of the RTL with the valid bit of that one lane forced high fails
 2 and ``coef_phase[0]`` at 0x66 against 0x53, while the unchanged RTL passes
 all twelve runs. The sign-off of the last row catches mutant 27 in
 test=walk and leaves 9, 18, 23 and 105 as survivors.
+
+4 Saturation ECO of release 1.1
+===============================
+
+The bench of the ECO configuration has the patched bench's twelve runs. The
+sign-off allows no more, so the run ``+test=zero_power`` of the rows above
+becomes ``+test=imbalance_limits`` there, which runs the zero_power case and
+then the saturation case. The saturation case takes gain and phase to both
+limits. On the RTL of release 1.0 it fails at its first burst, as
+``make eco-case-old`` requires:
+
+.. code-block:: text
+
+   coef_gain[0] -2048, expected -2047
+   coef_phase[1] -2048, expected -2047
+   BENCH FAIL: coefficients of case saturation burst 0 differ (clk_smp cycle 11181, time 9929000)
+
+On the patched RTL all twelve runs pass in the simulator (``make eco-test``)
+and in the sign-off's Verilator build (run r11). The mutant and coverage
+figures of the ECO configuration are those of run r11.

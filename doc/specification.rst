@@ -612,3 +612,56 @@ and the macros are counted apart.
    between the units                     2,588  0          200.1        3.7%           0
    total                                 70,136 17,079     10,447.6     100%           12
    ===================================== ====== ========== ============ ============== ======
+
+11 Saturation ECO
+=================
+
+Release 1.1 changes one rule of the imbalance corrections. The front-end
+negates the coefficients of one polarization, and -2048 has no 12-bit
+negation, so gain and phase now saturate to -2047 to +2047 in place of
+-2048 to +2047 (interface specification, section 3.3). Both limits occur in
+normal use, a quiet I tributary giving a gain of -2048 under the old rule. The
+block was already placed on the chip, so the change is made as an ECO on the
+routed layout of release 1.0.1, and the RTL of release 1.0 is kept as it is.
+The change stands as two patches in ``eco/``: one for the RTL, and one for
+the model, the bench and a new bench case (``saturation``). Make applies both
+to a copy under ``build/eco/src``, and ``make`` still builds the 1.0.1 layout
+from the unpatched RTL.
+
+In the patched RTL a quotient with bit 11 set gives 12'h801 when the result
+is negative and 12'h7ff otherwise. The old rule negated the quotient in the
+negative case, which for a quotient above 2,048 differs from 12'h801 in every
+bit. The quotients stay below 2,049 for every input, but a register-by-
+register proof cannot use that bound, so all twelve bits of gain and phase
+in both corrections change, 48 registers. With
+
+.. code-block:: text
+
+   clear = result_load & negative & quotient[11]
+   limit = clear & ~rst & (total != 0)
+
+bits 0 and 11 take their old D input or ``limit``, and bits 1 to 10 their
+old D input and not ``clear``. The cells added are listed below.
+
+.. table:: Cells of the ECO
+
+   ================================================ ===== ======================
+   function                                         cells cells for all words
+   ================================================ ===== ======================
+   OR2 or AND2 in front of each gain and phase bit  12    48
+   ``clear`` and ``limit`` of each word             2     8
+   ``total == 0`` of each correction                6     12
+   total                                                  68
+   ================================================ ===== ======================
+
+The ECO stage (``flow/eco.tcl``) finds the registers and their sources by
+name in the routed database, adds the gates, places them between locked old
+cells, removes fill only next to them, and routes anew only the nets that it
+touched. It also routes anew any wire of another net that lies inside a
+pin's channel of the abstract, because such a wire breaks the end-of-line
+keep-out of the chip's wire on that pin. In release 1.0.1 that is the wire
+of ``tap_data[724]`` beside ``tap_data[577]``. The ECO layout must keep the
+ports, pins, pin order, outline, clock tree and the place of every cell of
+1.0.1. Its netlist is proved equal to the patched RTL, and a proof of the
+1.0.1 netlist against it must find the 48 gain and phase registers, and no
+other point, differing.
