@@ -498,3 +498,53 @@ would turn the bus pins and ``clk_smp`` to the south, away from the
 front-end. Rotations by 90 degrees are not used, because the block's pins and
 routing follow the platform's preferred directions (M5 vertical, M4
 horizontal), which a rotation would cross.
+
+The placements of this section were tried with a chip route trial
+(``make chip-trial``, inputs in ``tests/cases/chip_trial``). It reads only
+the committed LEF and Liberty views and the kit's files. It places one
+instance R0 and one MY on a die of 628.488 x 161.982 um with the keep-outs
+above, joins all 1,083 north pins of both instances to chip pins by straight
+M5 wires, the west pins of R0 and the mirrored east pins of MY to chip pins,
+and the scan pins from chip pins through R0 into MY. Pad-layer straps on the
+landing rows of section 6 land on every M9 strap. It passes only when every
+pin is reached, the router gives no warning or error, no routed shape lies
+on an obstruction and no violation is left. On the views of release 1.1 it
+passes, with 2,382 of 2,382 instance pins reached and 0 violations (run r11).
+
+9 Releases
+==========
+
+The hand-off is release 1.1. Its base is release 1.0.1, whose layout is that
+of release 1.0. Each release and what changed in it are listed below.
+
+.. table:: Releases
+
+   ======= ======= ========================================= =============================================
+   release commit  change                                    reason
+   ======= ======= ========================================= =============================================
+   1.0     19ff03f first release at 12 lanes
+   1.0.1   e31d1d9 abstract cut back around the pins and     the 1.0 abstract blocked every pin and strap,
+                   straps, models with joint-input timing    and its models were 11 ps pessimistic on two
+                   off, layout database unchanged            ports
+   1.1     r12     saturation ECO on the 1.0.1 layout, one   the front-end negates the corrections, and
+                   wire moved out of a pin channel           -2048 has no 12-bit negation; the wire broke
+                                                             the keep-out of the chip's wire on
+                                                             ``tap_data[577]``
+   ======= ======= ========================================= =============================================
+
+Release 1.0.1 changes the views alone. Its layout database equals that of
+1.0 byte for byte (``make database-check``), so every figure of the earlier
+sections holds for it. On its abstract the chip route trial reaches every
+pin, but leaves two violations, one in each instance, where the block's own
+wire of ``tap_data[724]`` lies in the end-of-line keep-out of the pin end of
+``tap_data[577]``. A chip that uses release 1.0.1 must keep its wire on that
+pin clear of the keep-out by hand, or take release 1.1.
+
+Release 1.1 changes the imbalance corrections to saturate at -2047 and +2047
+(interface specification, section 3.3). It adds 68 gates in front of the 48
+gain and phase registers, moves no cell of 1.0.1, and routes the wire of
+``tap_data[724]`` out of the channel of ``tap_data[577]``. Its pins, ports,
+outline, clock tree and power grid are those of 1.0.1, so the abstract differs
+only in the obstruction that the moved wire leaves, and the timing models
+differ only inside the block. The figures of this document are those of
+release 1.0.1 unless a table names run r11 or r12.

@@ -34,4 +34,6 @@ instances.
    r07 e70f992 sign-off (FAIL, 1)    84,018       +39.1  0.0   +8.7  0        0     12,825    ``r07_twelve_lanes``
    r08 5d28302 release, make FAIL    84,018       +39.1  0.0   +8.7  0        0     12,825    ``r08_release``
    r09 19ff03f release, PASS         84,018       +39.1  0.0   +8.7  0        0     12,825    ``r08_release``
+   r10 e31d1d9 release 1.0.1, PASS   84,018       +39.1  0.0   +8.7  0        0     12,825    ``r10_release_101``
+   r11 fbc86f7 ECO, sign-off record  84,086       +39.1  0.0   +8.7  0        0     12,831    ``r11_eco``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================

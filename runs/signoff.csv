@@ -15,3 +15,19 @@ merbabu_ske,setup_slack_ns,0.039075
 merbabu_ske,synth_cells,70136
 merbabu_ske,timed_endpoints,72836
 merbabu_ske,wire_length_um,685963
+merbabu_ske-eco,bench_coef_latency_cycles,465
+merbabu_ske-eco,bench_cycles_per_burst,1024
+merbabu_ske-eco,cell_area_um2,12831.1
+merbabu_ske-eco,core_area_um2,47220.9
+merbabu_ske-eco,die_area_um2,49231.1
+merbabu_ske-eco,die_aspect_ratio,1.97333
+merbabu_ske-eco,excepted_endpoints,210
+merbabu_ske-eco,exceptions,15
+merbabu_ske-eco,hold_slack_ns,0.008653
+merbabu_ske-eco,max_delays_ns,0.8889
+merbabu_ske-eco,period_ns,0.8889
+merbabu_ske-eco,power_mw,46.3759
+merbabu_ske-eco,setup_slack_ns,0.039075
+merbabu_ske-eco,synth_cells,70051
+merbabu_ske-eco,timed_endpoints,72836
+merbabu_ske-eco,wire_length_um,686372

@@ -47,7 +47,6 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
 # Feed points at the chip's landing grid, written by scripts/ir_sources.py
 sources.VDD = [["M9", 28.560, 17.000], ["M9", 28.560, 25.000], ["M9", 28.560, 33.000], ["M9", 71.760, 17.000], ["M9", 71.760, 25.000], ["M9", 71.760, 33.000], ["M9", 125.760, 17.000], ["M9", 125.760, 25.000], ["M9", 125.760, 33.000], ["M9", 179.760, 17.000], ["M9", 179.760, 25.000], ["M9", 179.760, 33.000], ["M9", 222.960, 17.000], ["M9", 222.960, 25.000], ["M9", 222.960, 33.000], ["M9", 276.960, 17.000], ["M9", 276.960, 25.000], ["M9", 276.960, 33.000], ["M9", 28.560, 67.000], ["M9", 28.560, 75.000], ["M9", 28.560, 83.000], ["M9", 71.760, 67.000], ["M9", 71.760, 75.000], ["M9", 71.760, 83.000], ["M9", 125.760, 67.000], ["M9", 125.760, 75.000], ["M9", 125.760, 83.000], ["M9", 179.760, 67.000], ["M9", 179.760, 75.000], ["M9", 179.760, 83.000], ["M9", 222.960, 67.000], ["M9", 222.960, 75.000], ["M9", 222.960, 83.000], ["M9", 276.960, 67.000], ["M9", 276.960, 75.000], ["M9", 276.960, 83.000], ["M9", 28.560, 117.000], ["M9", 28.560, 125.000], ["M9", 28.560, 133.000], ["M9", 71.760, 117.000], ["M9", 71.760, 125.000], ["M9", 71.760, 133.000], ["M9", 125.760, 117.000], ["M9", 125.760, 125.000], ["M9", 125.760, 133.000], ["M9", 179.760, 117.000], ["M9", 179.760, 125.000], ["M9", 179.760, 133.000], ["M9", 222.960, 117.000], ["M9", 222.960, 125.000], ["M9", 222.960, 133.000], ["M9", 276.960, 117.000], ["M9", 276.960, 125.000], ["M9", 276.960, 133.000]]
 sources.VSS = [["M9", 25.760, 17.000], ["M9", 25.760, 25.000], ["M9", 25.760, 33.000], ["M9", 79.760, 17.000], ["M9", 79.760, 25.000], ["M9", 79.760, 33.000], ["M9", 122.960, 17.000], ["M9", 122.960, 25.000], ["M9", 122.960, 33.000], ["M9", 176.960, 17.000], ["M9", 176.960, 25.000], ["M9", 176.960, 33.000], ["M9", 220.160, 17.000], ["M9", 220.160, 25.000], ["M9", 220.160, 33.000], ["M9", 274.160, 17.000], ["M9", 274.160, 25.000], ["M9", 274.160, 33.000], ["M9", 25.760, 67.000], ["M9", 25.760, 75.000], ["M9", 25.760, 83.000], ["M9", 79.760, 67.000], ["M9", 79.760, 75.000], ["M9", 79.760, 83.000], ["M9", 122.960, 67.000], ["M9", 122.960, 75.000], ["M9", 122.960, 83.000], ["M9", 176.960, 67.000], ["M9", 176.960, 75.000], ["M9", 176.960, 83.000], ["M9", 220.160, 67.000], ["M9", 220.160, 75.000], ["M9", 220.160, 83.000], ["M9", 274.160, 67.000], ["M9", 274.160, 75.000], ["M9", 274.160, 83.000], ["M9", 25.760, 117.000], ["M9", 25.760, 125.000], ["M9", 25.760, 133.000], ["M9", 79.760, 117.000], ["M9", 79.760, 125.000], ["M9", 79.760, 133.000], ["M9", 122.960, 117.000], ["M9", 122.960, 125.000], ["M9", 122.960, 133.000], ["M9", 176.960, 117.000], ["M9", 176.960, 125.000], ["M9", 176.960, 133.000], ["M9", 220.160, 117.000], ["M9", 220.160, 125.000], ["M9", 220.160, 133.000], ["M9", 274.160, 117.000], ["M9", 274.160, 125.000], ["M9", 274.160, 133.000]]

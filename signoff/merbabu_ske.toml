@@ -10,3 +10,10 @@ patience = 4
 synth = "build/synth/merbabu_ske.v"
 def   = "build/final/merbabu_ske.def"
 gds   = "build/final/merbabu_ske.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -13,6 +13,15 @@ def   = "build/eco/final/merbabu_ske.def"
 gds   = "build/eco/final/merbabu_ske.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The ECO bench takes its cases from the patched copy, so its workload run
+# is named by its whole plusargs.
+[power]
+workload = "+test=workload +cases=build/eco/src/tests/cases/"
+
+# ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
 
