@@ -192,7 +192,7 @@ pictures: $(FINAL_DIR)/done
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds views eco-layout eco-views eco-design
+signoff: gds views eco-synth eco-layout eco-views eco-design
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) database-check || status=1; \
