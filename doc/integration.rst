@@ -514,8 +514,10 @@ passes, with 2,382 of 2,382 instance pins reached and 0 violations (run r11).
 9 Releases
 ==========
 
-The hand-off is release 1.1. Its base is release 1.0.1, whose layout is that
-of release 1.0. Each release and what changed in it are listed below.
+The signed-off hand-off is release 1.0.1, whose layout is that of release
+1.0. Release 1.1 is built on it and has passed every check of its sign-off,
+but not yet in one clean-checkout run, so it is not yet signed off. Each
+release and what changed in it are listed below.
 
 .. table:: Releases
 
@@ -526,7 +528,7 @@ of release 1.0. Each release and what changed in it are listed below.
    1.0.1   e31d1d9 abstract cut back around the pins and     the 1.0 abstract blocked every pin and strap,
                    straps, models with joint-input timing    and its models were 11 ps pessimistic on two
                    off, layout database unchanged            ports
-   1.1     r12     saturation ECO on the 1.0.1 layout, one   the front-end negates the corrections, and
+   1.1     779d5f4 saturation ECO on the 1.0.1 layout, one   the front-end negates the corrections, and
                    wire moved out of a pin channel           -2048 has no 12-bit negation; the wire broke
                                                              the keep-out of the chip's wire on
                                                              ``tap_data[577]``
