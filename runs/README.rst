@@ -36,5 +36,8 @@ instances.
    r09 19ff03f release, PASS         84,018       +39.1  0.0   +8.7  0        0     12,825    ``r08_release``
    r10 e31d1d9 release 1.0.1, PASS   84,018       +39.1  0.0   +8.7  0        0     12,825    ``r10_release_101``
    r11 fbc86f7 ECO, sign-off record  84,086       +39.1  0.0   +8.7  0        0     12,831    ``r11_eco``
-   r12 779d5f4 release 1.1, stopped  84,086       +39.1  0.0   +8.7  0        0     12,831    ``r12_release_11``
+   r12 779d5f4 release 1.1, stopped  84,018       +39.1  0.0   +8.7  0        0     12,825    ``r12_release_11``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
+
+The row of run r12 gives its release layout, which passed. Its ECO sign-off
+stopped before the timing checks (``r12_release_11``).
