@@ -479,5 +479,10 @@ limits. On the RTL of release 1.0 it fails at its first burst, as
    BENCH FAIL: coefficients of case saturation burst 0 differ (clk_smp cycle 11181, time 9929000)
 
 On the patched RTL all twelve runs pass in the simulator (``make eco-test``)
-and in the sign-off's Verilator build (run r11). The mutant and coverage
-figures of the ECO configuration are those of run r11.
+and in the sign-off's Verilator build (runs r11 and r13). The mutant and
+coverage figures of the ECO configuration are those of runs r11 and r13. The
+ECO's mutant draw in run r13 left four survivors, 13, 18, 23 and 105, the
+same mutations as numbers 9, 18, 23 and 105 of the release's draw. Number 13
+inverts bit 8 of the reset value of ``phase``, and the argument of section
+3.4 holds for it unchanged, since the ECO changes only the saturation of the
+quotient and not the loads of ``phase`` or the registers that sample it.

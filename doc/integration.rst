@@ -509,15 +509,17 @@ and the scan pins from chip pins through R0 into MY. Pad-layer straps on the
 landing rows of section 6 land on every M9 strap. It passes only when every
 pin is reached, the router gives no warning or error, no routed shape lies
 on an obstruction and no violation is left. On the views of release 1.1 it
-passes, with 2,382 of 2,382 instance pins reached and 0 violations (run r11).
+passes, with 2,382 of 2,382 instance pins reached and 0 violations (runs r11
+and r13).
 
 9 Releases
 ==========
 
-The signed-off hand-off is release 1.0.1, whose layout is that of release
-1.0. Release 1.1 is built on it and has passed every check of its sign-off,
-but not yet in one clean-checkout run, so it is not yet signed off. Each
-release and what changed in it are listed below.
+The signed-off hand-off is release 1.1, an ECO on the layout of release
+1.0.1, its base. From a clean checkout of its commit, ``make signoff
+SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the release layout and for
+the ECO, and every own check of both passed (run r13). Each release and what
+changed in it are listed below.
 
 .. table:: Releases
 
@@ -528,7 +530,7 @@ release and what changed in it are listed below.
    1.0.1   e31d1d9 abstract cut back around the pins and     the 1.0 abstract blocked every pin and strap,
                    straps, models with joint-input timing    and its models were 11 ps pessimistic on two
                    off, layout database unchanged            ports
-   1.1     779d5f4 saturation ECO on the 1.0.1 layout, one   the front-end negates the corrections, and
+   1.1     b07b3ae saturation ECO on the 1.0.1 layout, one   the front-end negates the corrections, and
                    wire moved out of a pin channel           -2048 has no 12-bit negation; the wire broke
                                                              the keep-out of the chip's wire on
                                                              ``tap_data[577]``
@@ -549,4 +551,6 @@ gain and phase registers, moves no cell of 1.0.1, and routes the wire of
 outline, clock tree and power grid are those of 1.0.1, so the abstract differs
 only in the obstruction that the moved wire leaves, and the timing models
 differ only inside the block. The figures of this document are those of
-release 1.0.1 unless a table names run r11 or r12.
+release 1.0.1 unless a table names run r11 or r13. The ECO leaves the port
+skew, clock arrivals and power of the sign-off within its rounding (run
+r13), so they hold for release 1.1 as well.

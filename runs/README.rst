@@ -37,7 +37,10 @@ instances.
    r10 e31d1d9 release 1.0.1, PASS   84,018       +39.1  0.0   +8.7  0        0     12,825    ``r10_release_101``
    r11 fbc86f7 ECO, sign-off record  84,086       +39.1  0.0   +8.7  0        0     12,831    ``r11_eco``
    r12 779d5f4 release 1.1, stopped  84,018       +39.1  0.0   +8.7  0        0     12,825    ``r12_release_11``
+   r13 b07b3ae release 1.1, PASS     84,086       +39.1  0.0   +8.7  0        0     12,831    ``r13_release_11``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 The row of run r12 gives its release layout, which passed. Its ECO sign-off
-stopped before the timing checks (``r12_release_11``).
+stopped before the timing checks (``r12_release_11``). The row of run r13
+gives its ECO layout, the hand-off of release 1.1; its release layout, signed
+off in the same run, has the figures of run r10.

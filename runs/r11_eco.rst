@@ -82,12 +82,11 @@ Proofs
 
 ``make eco-equiv`` proved the ECO netlist equal to the patched RTL, and
 ``make eco-diff`` found the 1.0.1 netlist and the ECO netlist differing at
-the 48 gain and phase registers and nowhere else:
+the 48 gain and phase registers and nowhere else (the tool's verdict lines
+are in ``tools/README.rst``, section 6):
 
 .. code-block:: text
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-   Verdict: NOT-EQUIVALENT (exit 1)
    compare points 70637 compared, 48 differ, 0 undecided, 0 open
    PASS exactly the 48 expected points differ
 
