@@ -84,10 +84,21 @@ The LEF pins must equal the DEF's in layer, shape and edge, with both
 north-edge buses in the order of section 2, and the supply pins must be the
 DEF's M9 straps. No obstruction may enter a pin's channel or a strap's
 channel, except over a wire of another net, and every wire end and via of
-another net inside a channel must lie in an obstruction. Together with the
-channels the obstructions must cover each layer from M1 to M9. On the
-abstract of release 1.0 the check fails, with all 1,191 signal channels and
-all 58 strap channels entered. The Liberty pins and directions must equal the netlist's
+another net inside a channel must lie in an obstruction. Such a wire lies in
+the end-of-line keep-out of the chip's wire on that pin, which neither the
+block's router nor the block's DRC checks, so the check also counts the wire
+ends and vias of other nets in the channels. The views of release 1.1 are
+held to none. Those of the release layout are allowed the 4 of
+``tap_data[724]`` in the channel of ``tap_data[577]``, since its database
+may not change (``flow/views.mk``); held to none, they fail:
+
+.. code-block:: text
+
+   FAIL lef pin channels clear             4 wire ends and vias of other nets in pin channels, at most 0; tap_data[724] in tap_data[577]
+
+Together with the channels the obstructions must cover each layer from M1 to
+M9. On the abstract of release 1.0 the check fails, with all 1,191 signal
+channels and all 58 strap channels entered. The Liberty pins and directions must equal the netlist's
 ports. The port timing of each model, mode and corner must lie within 2 ps
 on the optimistic side and 3 ps on the pessimistic side of the routed
 design's, timed with the same constraints. ``make views-test`` spoils copies

@@ -9,6 +9,16 @@ VIEW_CORNERS   := SS FF
 VIEW_FROM      ?= $(FINAL_DIR)
 MODEL_TIMER    := tools/model_timer.tcl
 
+# Wire ends and vias of other nets that the view check allows in the pin
+# channels of the abstract. Such a wire lies in the end-of-line keep-out of
+# the chip's wire on that pin, which neither the block's router nor the DRC
+# of the block sees. The release layout of 1.0 keeps one wire of
+# tap_data[724] beside the end of tap_data[577], 4 wire ends and vias, and its
+# database may not change (release 1.0.1), so its views are allowed those 4.
+# The ECO of release 1.1 moves that wire, and every other layout is held to
+# none.
+VIEW_INTRUDERS_MAX ?= $(if $(filter $(FINAL_DIR),$(VIEW_FROM)),4,0)
+
 UNDRIVEN_DIR    = $(VIEWS_DIR)/undriven
 PORT_TIMING_DIR = $(VIEWS_DIR)/port_timing
 COMMITTED_VIEWS = $(DESIGN_NAME).lef \
@@ -27,7 +37,7 @@ views: $(VIEWS_DIR)/done
 
 $(VIEWS_DIR)/inputs.sha: $(VIEW_FROM)/done FORCE | build
 	$(call stamp,$(foreach type,odb def spef v gds,$(VIEW_FROM)/$(DESIGN_NAME).$(type)) $(SDC_FILES) \
-	    $(SETTINGS) $(MODEL_TIMER) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS))
+	    $(SETTINGS) $(MODEL_TIMER) flow/views.mk flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/views_check.tcl,$(STAGE_SETTINGS) VIEW_INTRUDERS_MAX=$(VIEW_INTRUDERS_MAX))
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -101,10 +111,17 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	    $(call port_timing,$(mode),$(corner),flat,PORT_DEF=$(VIEW_FROM)/$(DESIGN_NAME).def PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
 	    $(call port_timing,$(mode),$(corner),model,PORT_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib PORT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef)))
-	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init scripts/views_check.tcl \
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" VIEW_INTRUDERS_MAX=$(VIEW_INTRUDERS_MAX) $(OPENROAD) -exit -no_init scripts/views_check.tcl \
 	    > $(VIEWS_DIR)/check.log 2>&1 || $(call failed,$(VIEWS_DIR)/check.log)
 	grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_DIR)/check.log
 	touch $@
+
+# The view check alone, on views already built (VIEWS_DIR, VIEW_FROM).
+.PHONY: views-check
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" VIEW_INTRUDERS_MAX=$(VIEW_INTRUDERS_MAX) $(OPENROAD) -exit -no_init scripts/views_check.tcl \
+	    > $(VIEWS_DIR)/check_only.log 2>&1 || $(call failed,$(VIEWS_DIR)/check_only.log)
+	grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_DIR)/check_only.log
 
 # ------------------------------------------------------------------------------
 # Committed views
@@ -144,7 +161,7 @@ views-test: $(VIEWS_DIR)/done
 	    sed -f $(BAD_CASE)/$$edit $$source > $(BAD_VIEWS_DIR)/$$file; \
 	    ! cmp -s $$source $(BAD_VIEWS_DIR)/$$file || { echo "$$edit left $$file unchanged"; exit 1; }; \
 	done
-	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) -exit -no_init \
+	VIEWS_DIR=$(BAD_VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" VIEW_INTRUDERS_MAX=$(VIEW_INTRUDERS_MAX) $(OPENROAD) -exit -no_init \
 	    scripts/views_check.tcl > $(BAD_VIEWS_DIR)/check.log 2>&1; test $$? -eq 1 || $(call failed,$(BAD_VIEWS_DIR)/check.log)
 	grep '^FAIL' $(BAD_VIEWS_DIR)/check.log | cut -c6-39 | sed 's/ *$$//' \
 	    | diff <(grep -v '^#' $(BAD_CASE)/failures.txt) -

@@ -12,6 +12,9 @@ set design       $::env(DESIGN_NAME)
 set views        $::env(VIEWS_DIR)
 set final        $::env(FINAL_DIR)
 set modes        $::env(VIEW_MODES)
+# Wire ends and vias of other nets that may lie in the pin channels, each a
+# fault at the chip's wire on that pin (see flow/views.mk).
+set intruders_max $::env(VIEW_INTRUDERS_MAX)
 set corners      {SS FF}
 
 # A model's port slack, in ps, may lie this far above the routed design's
@@ -486,10 +489,12 @@ dict for {layer_name ways} $channels {
 # Every wire end and via of another net in a channel lies in an obstruction.
 set exposed {}
 set intruding 0
+set intruding_nets {}
 dict for {name causes} $intruders {
     foreach cause $causes {
         lassign $cause layer_name px py net
         incr intruding
+        lappend intruding_nets "$net in $name"
         set held 0
         foreach block [expr {[dict exists $obstructions $layer_name] ? [dict get $obstructions $layer_name] : {}}] {
             lassign $block bx0 by0 bx1 by1
@@ -510,6 +515,8 @@ judge "lef pin channels free" [expr {$pins_entered == 0}] \
     "$pins_entered of $signal_channels signal pin channels entered by an obstruction over no other net[listing "" $entered]"
 judge "lef other nets blocked" [expr {$points > 0 && ![llength $exposed]}] \
     "$intruding of $points wire ends and vias near an edge lie in another pin's channel, [llength $exposed] not blocked[listing "" [lsort -unique $exposed]]"
+judge "lef pin channels clear" [expr {$intruding <= $intruders_max}] \
+    "$intruding wire ends and vias of other nets in pin channels, at most $intruders_max[listing "" [lsort -unique $intruding_nets]]"
 judge "lef supply straps free" [expr {$straps_entered == 0 && $strap_channels > 0}] \
     "$straps_entered of $strap_channels strap channels on $top_layer entered by an obstruction"
 
