@@ -40,23 +40,23 @@ equiv_lib_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # The checker refuses paths through a link and inputs in its working folder.
 # It runs in the real build folder, with its inputs in equiv/ and the
 # synthesis stages in synth/stages below it.
-equiv: build/place/done
-	rm -rf build/equiv
-	mkdir -p build/equiv
-	test -f build/synth/stages/hints.lec || { echo "equiv: build/synth/stages is missing"; exit 1; }
+equiv: $(BUILD)/place/done
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv
+	test -f $(BUILD)/synth/stages/hints.lec || { echo "equiv: $(BUILD)/synth/stages is missing"; exit 1; }
 
 	gatesyn ref --top $(DESIGN_NAME) -G LANES=$(LANES) --threads $(EQUIV_THREADS) \
 	    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings build/equiv/reference.findings -o build/equiv/reference.v $(RTL_FILES) \
-	    > build/equiv/reference.log 2>&1 || $(call failed,build/equiv/reference.log)
-	python3 tools/drop_outputs.py build/place/$(DESIGN_NAME).v build/equiv/$(DESIGN_NAME).v scan_out
+	    --findings $(BUILD)/equiv/reference.findings -o $(BUILD)/equiv/reference.v $(RTL_FILES) \
+	    > $(BUILD)/equiv/reference.log 2>&1 || $(call failed,$(BUILD)/equiv/reference.log)
+	python3 tools/drop_outputs.py $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/equiv/$(DESIGN_NAME).v scan_out
 
 	sed -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBRARIES@|$(equiv_lib_list)|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
-	    tools/equiv_job.yaml > build/equiv/job.yaml
+	    tools/equiv_job.yaml > $(BUILD)/equiv/job.yaml
 
-	root=$$(realpath -e build) && cd $$root && eqcheck --config equiv/job.yaml > equiv/eqcheck.out 2>&1 \
+	root=$$(realpath -e $(BUILD)) && cd $$root && eqcheck --config equiv/job.yaml > equiv/eqcheck.out 2>&1 \
 	    || $(call failed,$$root/equiv/eqcheck.out)
-	grep -h "Verdict: EQUIVALENT" build/equiv/eqcheck.out
+	grep -h "Verdict: EQUIVALENT" $(BUILD)/equiv/eqcheck.out
 
 .DEFAULT_GOAL := $(equiv_default_goal)

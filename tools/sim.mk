@@ -2,11 +2,11 @@
 # sim.mk : scan shift, four-state reset and lane sweep simulations
 # ==============================================================================
 
-SIM_DIR       := build/sim
+SIM_DIR       := $(BUILD)/sim
 SIM_THREADS   ?= 4
 SIM_TIMEOUT_S ?= 1800
-SIM_NETLIST   ?= build/final/$(DESIGN_NAME).v
-SCAN_LISTING  ?= build/place/scan_chains.txt
+SIM_NETLIST   ?= $(BUILD)/final/$(DESIGN_NAME).v
+SCAN_LISTING  ?= $(BUILD)/place/scan_chains.txt
 
 SIM_CELLS  := $(SIM_DIR)/cells
 SIM_MACROS  = $(foreach macro,$(MACRO_NAMES),sim/$(macro).v)

@@ -57,7 +57,7 @@ foreach cell [get_cells -hierarchical *] {
 # Constraints and synthesis
 # ------------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff -read_dir constraints constraints/${top}_func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints constraints/$::env(SDC_SET)_func.sdc
 
 # Synthesis aims 5% beyond the layout's late derate, because its estimate of
 # the lanes' and accumulators' adder trees ran short of the placed timing.
