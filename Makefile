@@ -10,16 +10,19 @@ include tools/sim.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-RTL_FILES   := $(sort $(wildcard rtl/*.sv))
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+# A grade's RTL and constraints: its entry file of each mode, the bodies that
+# both grades share, and the common file that the bodies read.
+RTL_FILES   := $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES   := $(sort $(foreach mode,func shift,constraints/$(SDC_SET)_$(mode).sdc constraints/$(DESIGN_NAME)_$(mode).body.sdc) \
+                   constraints/$(DESIGN_NAME)_common.sdc)
 # The Makefile is left out of the stage stamps, so that a new check target
 # does not redo the layout. A change to a stage's own recipe needs make clean.
-SETTINGS    := flow/config.mk tools/tools.mk
+SETTINGS    := flow/config.mk tools/tools.mk $(GRADE_SETTINGS)
 
-SYNTH_DIR     := build/synth
-FLOORPLAN_DIR := build/floorplan
-PLACE_DIR     := build/place
-CHECK_DIR     := build/checks
+SYNTH_DIR     := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR     := $(BUILD)/place
+CHECK_DIR     := $(BUILD)/checks
 
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export FLOORPLAN_DB  = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
@@ -136,7 +139,7 @@ $(CHECK_DIR)/done: $(CHECK_DIR)/inputs.sha
 	touch $@
 
 clean:
-	rm -rf build/synth build/floorplan build/place build/checks build/bench
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CHECK_DIR) build/bench
 
 FORCE:
 
@@ -149,6 +152,7 @@ include flow/views.mk
 include flow/chip_trial.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/grade.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
@@ -164,7 +168,7 @@ ir-sources-check: $(FINAL_DIR)/done
 	{ python3 scripts/ir_sources_check.py $(IR_CASE)/moved_point.toml $(IR_CASE)/straps.def; test $$? -eq 1; } \
 	    | grep '^FAIL feed_points_on_straps .*(22.000, 25.000) off every strap' > /dev/null \
 	    && echo "moved-point case fails on its moved point, as it must"
-	python3 scripts/ir_sources_check.py signoff/$(DESIGN_NAME).toml $(FINAL_DIR)/$(DESIGN_NAME).def
+	python3 scripts/ir_sources_check.py $(SIGNOFF_CONFIG) $(FINAL_DIR)/$(DESIGN_NAME).def
 
 # The layout database of release 1.0 stays as it was, byte for byte, with
 # the GDS compared without its record dates.
@@ -184,17 +188,18 @@ pictures: $(FINAL_DIR)/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The release layout and its saturation ECO to GDS and views, then for each
-# the sign-off command and the project's own checks of the targets that it
-# does not measure. Every step
+# The release layout, its saturation ECO and the 1.25 GHz grade to GDS and
+# views, then for each the sign-off command and the project's own checks of
+# the targets that it does not measure, one sign-off at a time. Every step
 # runs; the target fails if any of them failed. SIGNOFF_FLAGS passes
-# --record or --release to the sign-off command.
+# --record or --release to the sign-off command, SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff
-signoff: gds views eco-synth eco-layout eco-views eco-design
+signoff: gds views eco-synth eco-layout eco-views eco-design grade-views grade-design
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) database-check || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) ir-sources-check || status=1; \
@@ -205,6 +210,8 @@ signoff: gds views eco-synth eco-layout eco-views eco-design
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status

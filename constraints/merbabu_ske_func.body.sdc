@@ -1,6 +1,12 @@
 # ==============================================================================
-# merbabu_ske_func.sdc : functional mode constraints
+# merbabu_ske_func.body.sdc : functional mode constraints of every grade
 # ==============================================================================
+
+# A grade's entry file sets clk_smp_period (ps) and sources this body, so that
+# both grades keep one set of constraints. Every other figure is absolute.
+if {![info exists clk_smp_period]} {
+    error "clk_smp_period is not set: read a grade's entry file, not the body"
+}
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -18,7 +24,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_smp  -period 888.9 [get_ports clk_smp]
+create_clock -name clk_smp  -period $clk_smp_period [get_ports clk_smp]
 create_clock -name clk_mgmt -period 4000  [get_ports clk_mgmt]
 
 set_clock_uncertainty -setup 25  [get_clocks clk_smp]
@@ -66,7 +72,7 @@ set_input_delay {*}$smp_outside 0 $reset_in
 
 # Each reset enters only two-stage synchronizers, so the wire to their first
 # stage is bounded to one clk_smp period instead of being timed to an edge.
-set_max_delay 888.9 -ignore_clock_latency -from $reset_in
+set_max_delay $clk_smp_period -ignore_clock_latency -from $reset_in
 # A synchronizer accepts any arrival, so the reset inputs have no hold check.
 set_false_path -hold -from $reset_in
 
@@ -81,7 +87,7 @@ set_input_delay {*}$smp_outside 0 $scan_in
 
 # In place of a budget, the wire from scan_in to the first flop of each chain
 # is bounded to one clk_smp period.
-set_max_delay 888.9 -ignore_clock_latency -from $scan_in
+set_max_delay $clk_smp_period -ignore_clock_latency -from $scan_in
 
 # ------------------------------------------------------------------------------
 # Crossings between clk_smp and clk_mgmt
@@ -90,11 +96,11 @@ set_max_delay 888.9 -ignore_clock_latency -from $scan_in
 # Gray-coded FIFO pointers and the FIFO words cross toward clk_smp. The pointer
 # bits are synchronized, so their spread sets the limit, and one clk_smp
 # period keeps every word ahead of its pointer.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk_smp]
+set_max_delay $clk_smp_period -ignore_clock_latency -from [get_clocks clk_mgmt] -to [get_clocks clk_smp]
 # The receiving synchronizers accept any arrival, so this crossing has no hold
 # check.
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk_smp]
 # Responses and telemetry cross toward clk_mgmt and are bounded in the same way.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_mgmt]
+set_max_delay $clk_smp_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_mgmt]
 # No hold check toward clk_mgmt either, for the same reason.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_mgmt]

@@ -1,6 +1,12 @@
 # ==============================================================================
-# merbabu_ske_shift.sdc : scan shift mode constraints
+# merbabu_ske_shift.body.sdc : scan shift mode constraints of every grade
 # ==============================================================================
+
+# A grade's entry file sets clk_smp_period (ps), which bounds the reset wires
+# as in the functional mode, and sources this body.
+if {![info exists clk_smp_period]} {
+    error "clk_smp_period is not set: read a grade's entry file, not the body"
+}
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -49,6 +55,6 @@ set_input_delay {*}$outside 0 $reset_in
 
 # Each reset enters only two-stage synchronizers, bounded as in the
 # functional mode.
-set_max_delay 888.9 -ignore_clock_latency -from $reset_in
+set_max_delay $clk_smp_period -ignore_clock_latency -from $reset_in
 # A synchronizer accepts any arrival, so the reset inputs have no hold check.
 set_false_path -hold -from $reset_in

@@ -2,9 +2,9 @@
 # backend.mk : clock tree, routing and GDS stages
 # ==============================================================================
 
-CTS_DIR   := build/cts
-ROUTE_DIR := build/route
-FINAL_DIR := build/final
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 
 OPENROAD       ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)

@@ -20,7 +20,7 @@ proc fail {text} {
 
 # A warning while reading means an object that matches nothing or a command
 # that does nothing.
-set sdc constraints/$::env(DESIGN_NAME)_$::env(CHECK_MODE).sdc
+set sdc constraints/$::env(SDC_SET)_$::env(CHECK_MODE).sdc
 tee -variable sdc_log [list read_sdc $sdc]
 foreach line [split $sdc_log \n] {
     if {[regexp {WARNING|ERROR} $line]} {

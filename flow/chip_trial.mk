@@ -3,7 +3,7 @@
 # ==============================================================================
 
 CHIP_TRIAL_LEF     ?= views/merbabu_ske.lef
-CHIP_TRIAL_LIB     := views/$(DESIGN_NAME)_func_SS.lib
+CHIP_TRIAL_LIB      = $(dir $(CHIP_TRIAL_LEF))$(DESIGN_NAME)_func_SS.lib
 CHIP_TRIAL_DIR     ?= build/chip_trial
 CHIP_TRIAL_CASE    := tests/cases/chip_trial
 CHIP_TRIAL_THREADS := 4

@@ -55,3 +55,22 @@ export SCAN_CHAINS        = 16
 export SCAN_EN_FANOUT     = 24
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The 1.125 GHz grade builds the locked RTL into build/. GRADE=1g25 reads the
+# settings of the 1.25 GHz grade from flow/config_1g25.mk, which name its RTL,
+# its constraints' entry files (constraints/SDC_SET_MODE.sdc), its outline and
+# its build folder.
+BUILD                     = build
+RTL_DIR                   = rtl
+export SDC_SET            = $(DESIGN_NAME)
+SIGNOFF_CONFIG            = signoff/$(DESIGN_NAME).toml
+VIEWS_COMMITTED           = views
+GRADE                    ?=
+GRADE_SETTINGS            = $(if $(GRADE),flow/config_$(GRADE).mk)
+ifneq ($(GRADE),)
+include flow/config_$(GRADE).mk
+endif

@@ -7,7 +7,7 @@ source flow/shift_mode.tcl
 
 read_db $::env(PLACE_DB)
 
-set sdc constraints/$::env(DESIGN_NAME)_func.sdc
+set sdc constraints/$::env(SDC_SET)_func.sdc
 read_sdc -mode func $sdc
 
 # Clock nets above the leaves are routed on M5 to M7, whose resistance is about

@@ -10,7 +10,7 @@ read_db $::env(BASE_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 set_wire_rc -clock -layer M5
 
-set sdc constraints/$::env(DESIGN_NAME)_func.sdc
+set sdc constraints/$::env(SDC_SET)_func.sdc
 set ::clock_tree_built 1
 read_sdc -mode func $sdc
 set_propagated_clock [all_clocks]

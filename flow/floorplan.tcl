@@ -6,7 +6,7 @@ source flow/setup.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
-read_sdc constraints/merbabu_ske_func.sdc
+read_sdc constraints/$::env(SDC_SET)_func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -52,6 +52,15 @@ set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 10
 set width     [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set rows      [expr {int(round($width * $::env(CORE_ASPECT_RATIO) / $row_height))}]
 set sites     [expr {int(round($width / $site_width))}]
+
+# A grade that keeps another layout's outline gives its core in rows and
+# sites, and the utilization then follows from its netlist.
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+    set rows  $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+    puts [format "Outline kept: utilization %.1f%% at the floorplan" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
+}
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
     $cell_area $macro_area $rows $sites]

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 read_db $::env(FLOORPLAN_DB)
-read_sdc constraints/merbabu_ske_func.sdc
+read_sdc constraints/$::env(SDC_SET)_func.sdc
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Port delays follow the built tree, and both modes are timed, as in the tree
 # step.
-set sdc constraints/$::env(DESIGN_NAME)_func.sdc
+set sdc constraints/$::env(SDC_SET)_func.sdc
 set ::clock_tree_built 1
 read_sdc -mode func $sdc
 set_propagated_clock [all_clocks]

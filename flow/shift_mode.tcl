@@ -18,7 +18,7 @@ proc read_shift_mode {} {
         define_scene shift_$corner -mode shift -liberty $::corner_libs($corner)
     }
     estimate_parasitics -placement
-    read_sdc -mode shift constraints/$::env(DESIGN_NAME)_shift.sdc
+    read_sdc -mode shift constraints/$::env(SDC_SET)_shift.sdc
     set_propagated_clock [all_clocks]
     set_mode func
 }

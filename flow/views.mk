@@ -2,8 +2,8 @@
 # views.mk : abstract, timing models and constraints for the chip
 # ==============================================================================
 
-VIEWS_DIR      := build/views
-COMMITTED_DIR  := views
+VIEWS_DIR      := $(BUILD)/views
+COMMITTED_DIR  := $(VIEWS_COMMITTED)
 VIEW_MODES     := func shift
 VIEW_CORNERS   := SS FF
 VIEW_FROM      ?= $(FINAL_DIR)
@@ -15,9 +15,9 @@ MODEL_TIMER    := tools/model_timer.tcl
 # of the block sees. The release layout of 1.0 keeps one wire of
 # tap_data[724] beside the end of tap_data[577], 4 wire ends and vias, and its
 # database may not change (release 1.0.1), so its views are allowed those 4.
-# The ECO of release 1.1 moves that wire, and every other layout is held to
-# none.
-VIEW_INTRUDERS_MAX ?= $(if $(filter $(FINAL_DIR),$(VIEW_FROM)),4,0)
+# The ECO of release 1.1 moves that wire, and every other layout, the
+# 1.25 GHz grade's too, is held to none.
+VIEW_INTRUDERS_MAX ?= $(if $(filter build/final,$(VIEW_FROM)),4,0)
 
 UNDRIVEN_DIR    = $(VIEWS_DIR)/undriven
 PORT_TIMING_DIR = $(VIEWS_DIR)/port_timing
@@ -48,24 +48,16 @@ $(VIEWS_DIR)/inputs.sha: $(VIEW_FROM)/done FORCE | build
 view_session = VIEW_CORNER=$(1) VIEW_SDC=$(2) FINAL_DIR=$(VIEW_FROM) $(3) \
     $(call lay_out,flow/views.tcl) > $(4) 2>&1 || $(call failed,$(4))
 
-# $(call undriven,MODE): a mode's constraints without port drivers.
-define undriven
-	sed 's|constraints/$(DESIGN_NAME)_common.sdc|$(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc|' \
-	    constraints/$(DESIGN_NAME)_$(1).sdc > $(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc
-	grep -q '^source $(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc$$' $(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc
-
-endef
-
 # $(call model_session,MODE,CORNER): a mode's timing model at one corner.
 define model_session
-	$(call view_session,$(session_corner_$(2)),$(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc, \
+	$(call view_session,$(session_corner_$(2)),$(UNDRIVEN_DIR)/$(SDC_SET)_$(1).sdc, \
 	    VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEW_TIMER=$(MODEL_TIMER),$(VIEWS_DIR)/$(1)_$(2).log)
 
 endef
 
 # $(call sdc_session,MODE): a mode's constraints, written out flat.
 define sdc_session
-	$(call view_session,slow,constraints/$(DESIGN_NAME)_$(1).sdc, \
+	$(call view_session,slow,constraints/$(SDC_SET)_$(1).sdc, \
 	    VIEW_CONSTRAINTS=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).sdc,$(VIEWS_DIR)/$(1)_sdc.log)
 
 endef
@@ -73,7 +65,7 @@ endef
 # $(call port_timing,MODE,CORNER,ROLE,INPUTS): port slacks of the routed
 # design (flat) or of its model (model), one timer session each.
 define port_timing
-	PORT_CORNER=$(2) PORT_SDC=$(UNDRIVEN_DIR)/$(DESIGN_NAME)_$(1).sdc PORT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	PORT_CORNER=$(2) PORT_SDC=$(UNDRIVEN_DIR)/$(SDC_SET)_$(1).sdc PORT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
 	    PORT_OUT=$(PORT_TIMING_DIR)/$(3)_$(1)_$(2).txt $(4) $(OPENROAD) -threads $(NUM_CORES) -exit -no_init \
 	    scripts/port_timing.tcl > $(PORT_TIMING_DIR)/$(3)_$(1)_$(2).log 2>&1 \
 	    || $(call failed,$(PORT_TIMING_DIR)/$(3)_$(1)_$(2).log)
@@ -84,8 +76,9 @@ endef
 # Views
 # ------------------------------------------------------------------------------
 
-# The timing models are written from copies of the mode constraints without
-# port drivers, because the model adds the clock port's driver to every arc.
+# The timing models are written from copies of the grade's constraints
+# without port drivers, because the model adds the clock port's driver to
+# every arc. Each copy reads the copies of the files that it sources.
 # Their sessions take the router's timer settings from $(MODEL_TIMER).
 #
 # The constraints for the chip keep the drivers. They are written at the slow
@@ -99,11 +92,14 @@ endef
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	rm -f $@
 	mkdir -p $(UNDRIVEN_DIR) $(PORT_TIMING_DIR)
-	sed '/^set_driving_cell/d' constraints/$(DESIGN_NAME)_common.sdc > $(UNDRIVEN_DIR)/$(DESIGN_NAME)_common.sdc
-	$(foreach mode,$(VIEW_MODES),$(call undriven,$(mode)))
-	! grep -n set_driving_cell $(UNDRIVEN_DIR)/*.sdc
+	for file in $(SDC_FILES); do \
+	    sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(UNDRIVEN_DIR)/|' $$file \
+	        > $(UNDRIVEN_DIR)/$$(basename $$file) || exit 1; \
+	done
+	! grep -n -E 'set_driving_cell|^source constraints/' $(UNDRIVEN_DIR)/*.sdc
+	$(foreach mode,$(VIEW_MODES),grep -q '^source $(UNDRIVEN_DIR)/' $(UNDRIVEN_DIR)/$(SDC_SET)_$(mode).sdc;)
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_session,$(mode),$(corner))))
-	$(call view_session,slow,$(UNDRIVEN_DIR)/$(DESIGN_NAME)_func.sdc, \
+	$(call view_session,slow,$(UNDRIVEN_DIR)/$(SDC_SET)_func.sdc, \
 	    VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef,$(VIEWS_DIR)/lef.log)
 	$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode)))
 	! grep -n -E '^\s*source\b|^[^#]*(/opt/|\.sdc\b|\.tcl\b|::env)' $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)

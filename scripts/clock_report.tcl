@@ -47,7 +47,7 @@ foreach {corner kit_corner} {slow SS fast FF} {
 read_def $::env(SKE_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/merbabu_ske_func.sdc
+read_sdc constraints/$::env(SDC_SET)_func.sdc
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl

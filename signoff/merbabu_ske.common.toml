@@ -1,18 +1,8 @@
 # ==============================================================================
-# merbabu_ske.common.toml : sign-off settings shared by base and ECO
+# merbabu_ske.common.toml : sign-off settings shared by every layout
 # ==============================================================================
 
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/merbabu_ske_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/merbabu_ske_shift.sdc"]
+# The modes, with each grade's constraints, stand in each configuration.
 
 # ------------------------------------------------------------------------------
 # Macros

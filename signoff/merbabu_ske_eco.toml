@@ -12,6 +12,20 @@ synth = "build/eco/synth/merbabu_ske.v"
 def   = "build/eco/final/merbabu_ske.def"
 gds   = "build/eco/final/merbabu_ske.gds"
 
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The entry files of the 1.125 GHz grade (clk_smp at 888.9 ps).
+[[mode]]
+name = "func"
+sdc  = ["constraints/merbabu_ske_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/merbabu_ske_shift.sdc"]
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
