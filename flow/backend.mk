@@ -27,7 +27,7 @@ $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/done FORCE | build
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/done FORCE | build
 	$(call stamp,$(CTS_DIR)/$(DESIGN_NAME).odb $(SDC_FILES) $(BACKEND_SETTINGS) \
-	    flow/route.tcl scripts/clock_report.tcl,$(STAGE_SETTINGS))
+	    flow/route.tcl flow/pin_keepout.tcl flow/abstract.tcl scripts/clock_report.tcl,$(STAGE_SETTINGS))
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/done FORCE | build
 	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def $(BACKEND_SETTINGS) flow/gds.py,$(STAGE_SETTINGS))

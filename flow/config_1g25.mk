@@ -29,3 +29,13 @@ VIEWS_COMMITTED           = views/1g25
 # and the M9 straps fall where they fall in 1.1.
 export CORE_ROWS          = 569
 export CORE_SITES         = 5692
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Other nets stay out of the pin channels while the router runs, so that no
+# wire end or via lies in the end-of-line keep-out of the chip's wire on a
+# pin (flow/pin_keepout.tcl). The 1.25 GHz layout's first route left 8 of
+# them, of clk_smp beside slot_start and of tap_data[15] beside tap_data[109].
+export PIN_KEEPOUT        = 1

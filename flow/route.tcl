@@ -88,8 +88,21 @@ write_db $result/global_route_repaired.odb
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# With PIN_KEEPOUT set, the pin channels are blocked for other nets while the
+# router runs (flow/pin_keepout.tcl). The release layout of 1.0 was routed
+# without, and its database may not change.
+set keepout {}
+if {[info exists ::env(PIN_KEEPOUT)] && $::env(PIN_KEEPOUT)} {
+    source flow/pin_keepout.tcl
+    set keepout [pin_keepout_create]
+}
+
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $result/route_drc.rpt -verbose 1
+
+if {[llength $keepout]} {
+    pin_keepout_destroy $keepout
+}
 
 write_db $result/detailed_route.odb
 

@@ -10,7 +10,8 @@
 # index replaced by *, and ports form classes of their own. Prints, for setup
 # at SS and hold at FF, one line a class for the 20 worst classes: endpoints
 # under the bound, worst slack, the worst path's start and the flavours of the
-# cells that drive its stages (R/L/SL counts). Exits 1 if no path is found.
+# cells that drive its stages (R/L/SL counts), then the slacks of the
+# regional clock gates' enables. Exits 1 if no path is found.
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
@@ -109,9 +110,36 @@ proc report_classes {label corner delay} {
     return 1
 }
 
+# The regional clock gates' enables, checked against the clock by the
+# gate's own setup arc at SS and hold arc at FF.
+proc report_gate_enables {} {
+    puts "regional gate enables: setup SS, hold FF"
+    set gates {}
+    foreach inst [get_cells -quiet *u_cg_*] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend gates [get_full_name $inst]
+        }
+    }
+    foreach cell [lsort $gates] {
+        set pin [get_pins $cell/ENA]
+        set line [format "  %-24s" $cell]
+        foreach {corner delay} {slow max fast min} {
+            set path [find_timing_paths -to $pin -corner $corner -path_delay $delay]
+            if {![llength $path]} {
+                append line "  no path"
+                continue
+            }
+            append line [format "  %7.1f ps from %-40s" [get_property $path slack] \
+                [class_of [get_full_name [get_property $path startpoint]]]]
+        }
+        puts $line
+    }
+}
+
 set found 0
 incr found [report_classes "setup SS" slow max]
 incr found [report_classes "hold FF" fast min]
+report_gate_enables
 report_wns -digits 1
 report_tns -digits 1
 puts "paths from $::env(SKE_DEF) with constraints/$::env(SDC_SET)_func.sdc"
