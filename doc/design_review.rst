@@ -18,8 +18,9 @@ specification carry the fixes.
 
 The table below gives each case with its severity, its fix or the reason for
 none, and the bench run or flow check that covers it. Rows 1 to 13 were found
-in the plan and rows 14 to 18 in the interface specification. Bench runs are
-named by their plusarg.
+in the plan and rows 14 to 18 in the interface specification. Rows 19 to 23
+were found in the plan of the 1.25 GHz grade (specification, section 12),
+before any work on the grade. Bench runs are named by their plusarg.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -207,6 +208,75 @@ named by their plusarg.
        whole or dropped and counted in DROPPED_RECORDS (interface
        specification, section 6.1).
      - +test=random_ready, +test=collisions
+   * - 19
+     - The 1.1 outline holds the 1.1 netlist at 52% utilization, and one
+       point of utilization is about 490 um2, under 4% of the cell area. A
+       synthesis at 800 ps that grew the cells by 5% through upsizing and
+       buffers would reach about 53.3%, and more growth would leave the
+       placed-utilization window of 50% to 54%.
+     - medium
+     - Fixed. The grade keeps the function, the synthesis script and the
+       flow of 1.1, and gains its speed from the mapping, Vt and sizing of
+       the paths that miss, so the cell area stays within about 3% of
+       1.1's. Its placed utilization is held to the same window, and it
+       must route with no overflow.
+     - own layout check of the grade's placed DEF (utilization window,
+       53.8% in runs r15 to r17); routing overflow in the run table
+   * - 20
+     - The plan asked for about 89 ps on every path and 10% less delay on
+       every path with less than 89 ps of slack. At 800 ps a path needs
+       88.9 ps less its slack at 888.9 ps: the worst (+39.1 ps in sign-off)
+       needs about 50 ps and one with +80 ps needs 9 ps. The 10% rule would
+       put SLVT where nothing fails, at a cost in leakage and fast-corner
+       hold. Useful skew is bounded first by the skew limit (80 ps less the
+       45.9 ps used), not by the insertion cap. A pipeline change would
+       fail the proof against the 1.1 RTL.
+     - medium
+     - Fixed. Each path's need is taken from its slack, measured by register
+       class on the 1.1 layout at 800 ps; LVT before SLVT and only where
+       needed, with the fast-corner hold of the changed cones checked;
+       useful skew only within 80 ps less the measured skew; a pipeline
+       change only as an RTL patch with its reason, proved against that
+       patched RTL, with the latency measured again at every lane count.
+     - run r14 (need by class), run r15 (classes after the fixes, hold of
+       those classes at FF, SLVT and LVT shares), sign-off slack in both
+       modes at SS and FF (run r17); no RTL change and no useful skew were
+       needed
+   * - 21
+     - The minimum reset length was given as 16 ns or 18 clk_smp cycles. At
+       800 ps 18 cycles are 14.4 ns, and a reset asserted just after a
+       clk_mgmt edge then sees only three clk_mgmt edges.
+     - medium
+     - Fixed. Reset lengths stand in ns, not in clk_smp cycles (32 ns,
+       specification, section 6), and every bench run of the grade sets the
+       simulated clk_smp period to 800 ps (``+period_ns=0.800``), so resets
+       and crossings run at the grade's clock ratio.
+     - the bench's reset runs (+test=rst_smp, +test=rst_mgmt, +test=rst_both
+       from a random start) at 800 ps in the grade's sign-off, on the RTL
+       and on the grade's netlist (run r17)
+   * - 22
+     - The gate-enable budget took 50 ps of clock to output and 30 ps of
+       gate setup. The slow-corner library gives about 84 to 97 ps for a
+       scan flip-flop and 62 to 64 ps of enable setup for the clock gate, so
+       the budget at 800 ps is about 452 ps, 443 ps after derate, not 525.
+     - low
+     - Fixed. The budget is restated with the library's figures, and four
+       gate levels still fit.
+     - enable slack of each regional gate at 800 ps (118.6 ps and more on
+       the 1.1 layout, run r14; 142.4 ps and more on the grade, run r15);
+       the sign-off's gating check and the own enable-depth figure (3
+       levels) of the grade
+   * - 23
+     - The plan let the grade change its power grid. The M9 straps are the
+       block's supply pins and carry the chip grid's landing points, so a
+       moved or re-pitched strap changes the abstract's supply pins and
+       leaves landing points off the straps.
+     - medium
+     - Fixed. The grade keeps the M9 straps of 1.1 (pitch, width, offset)
+       and its IR feed points; only the grid below M9 may change.
+     - the sign-off's frozen check of the grade against the 1.1 DEF (ports,
+       pins, pin order, outline), the own feed-point check on the grade's
+       final DEF, and the chip route trial on the grade's abstract
 
 2 Flow checks
 =============

@@ -31,3 +31,19 @@ merbabu_ske-eco,setup_slack_ns,0.039075
 merbabu_ske-eco,synth_cells,70051
 merbabu_ske-eco,timed_endpoints,72836
 merbabu_ske-eco,wire_length_um,686372
+merbabu_ske_1g25,bench_coef_latency_cycles,465
+merbabu_ske_1g25,bench_cycles_per_burst,1024
+merbabu_ske_1g25,cell_area_um2,12896.4
+merbabu_ske_1g25,core_area_um2,47220.9
+merbabu_ske_1g25,die_area_um2,49231.1
+merbabu_ske_1g25,die_aspect_ratio,1.97333
+merbabu_ske_1g25,excepted_endpoints,210
+merbabu_ske_1g25,exceptions,15
+merbabu_ske_1g25,hold_slack_ns,0.008906
+merbabu_ske_1g25,max_delays_ns,0.8
+merbabu_ske_1g25,period_ns,0.8
+merbabu_ske_1g25,power_mw,50.0915
+merbabu_ske_1g25,setup_slack_ns,0.029193
+merbabu_ske_1g25,synth_cells,71720
+merbabu_ske_1g25,timed_endpoints,72836
+merbabu_ske_1g25,wire_length_um,698303
