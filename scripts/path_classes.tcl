@@ -11,7 +11,8 @@
 # at SS and hold at FF, one line a class for the 20 worst classes: endpoints
 # under the bound, worst slack, the worst path's start and the flavours of the
 # cells that drive its stages (R/L/SL counts), then the slacks of the
-# regional clock gates' enables. Exits 1 if no path is found.
+# regional clock gates' enables and the worst slack of the clk_smp and
+# clk_mgmt path groups. Exits 1 if no path is found.
 
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
@@ -140,6 +141,20 @@ set found 0
 incr found [report_classes "setup SS" slow max]
 incr found [report_classes "hold FF" fast min]
 report_gate_enables
+
+# Worst setup at SS and hold at FF of each clock's path group.
+foreach group {clk_smp clk_mgmt} {
+    set line [format "group %-9s" $group]
+    foreach {corner delay label} {slow max "setup SS" fast min "hold FF"} {
+        set path [find_timing_paths -path_group $group -corner $corner -path_delay $delay]
+        if {[llength $path]} {
+            append line [format "  %s %8.1f ps" $label [get_property $path slack]]
+        } else {
+            append line "  $label no path"
+        }
+    }
+    puts $line
+}
 report_wns -digits 1
 report_tns -digits 1
 puts "paths from $::env(SKE_DEF) with constraints/$::env(SDC_SET)_func.sdc"
