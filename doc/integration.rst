@@ -565,3 +565,90 @@ differ only inside the block. The figures of this document are those of
 release 1.0.1 unless a table names run r11 or r13. The ECO leaves the port
 skew, clock arrivals and power of the sign-off within its rounding (run
 r13), so they hold for release 1.1 as well.
+
+10 The 1.25 GHz grade
+=====================
+
+The 1.25 GHz grade is the same block hardened a second time for the faster
+receiver, whose front-end delivers the tap at 40 GS/s / 32 = 1.25 GHz
+(specification, section 12). Its function is that of release 1.1, and its
+footprint is that of the 1.1 layout, so the faster chip keeps the first
+chip's floorplan and its eight placements. Its views are under
+``views/1g25/``; the whole set (GDS, LEF, Liberty of both modes at SS and
+FF, netlist, SPEF and flat SDC by mode) is built by ``make grade-views``.
+Figures in this section come from the grade's whole sign-off, run r17, and
+the own checks of the same layout (runs r15 and r16) unless a line says
+otherwise.
+
+10.1 What is the same
+---------------------
+
+- Ports, pin shapes, pin order and outline are those of the 1.1 layout:
+  the grade's sign-off compares them with the 1.1 final DEF (frozen check,
+  4 of 4), so section 2, the pin tables and the keep-outs of section 8 hold
+  unchanged. Orientations R0 and MY serve as before.
+- The M9 straps, 1.8 um wide at a pitch of 10.8 um, stand where they stand
+  in 1.1, and the IR run is fed at the same 54 points of each net
+  (section 6); the own feed-point check passed on the grade's final DEF.
+- Resets stand in ns (32 ns at least, specification, section 6), and every
+  bench run of the grade runs clk_smp at 800 ps, so the reset rules of
+  section 5 hold at the grade's clock ratio.
+- The scan ports and the 16 chains of section 7 (15 of 1,096 flip-flops
+  on clk_smp and 1 of 591 on clk_mgmt); scan shift passed 32 of 32 on the
+  grade's routed netlist. clk_mgmt and scan_clk keep their periods.
+- The chip route trial on the grade's abstract reached all 2,382 pins of
+  two instances with no router message and no violation, and no routed
+  shape lies on the abstract's obstruction. The grade's router kept the pin
+  channels free of other nets (``flow/pin_keepout.tcl``), so its abstract
+  has no wire of another net in a pin channel.
+
+10.2 What differs
+-----------------
+
+.. table:: The two grades side by side
+
+   ===================================== ====================== ======================
+   item                                  1.125 GHz (1.1, r13)   1.25 GHz (grade, r17)
+   ===================================== ====================== ======================
+   clk_smp period                        888.9 ps               800.0 ps
+   constraints for the chip              ``views/`` SDC of 1.1  grade's SDC, built by
+                                                                ``make grade-views``
+   timing models                         ``views/*.lib``        ``views/1g25/*.lib``
+   setup slack, func, SS                 +39.1 ps               +29.2 ps
+   hold slack, FF                        +8.7 ps                +8.9 ps
+   clk_smp skew, sign-off                45.9 ps                37.2 ps
+   port registers against the mean       29.0 ps of 44.4 ps     23.0 ps of 40.0 ps
+   clk_smp insertion, own report, SS     258.8 to 325.0 ps      282.4 to 331.3 ps
+   clk_smp insertion, own report, FF     164.6 to 206.8 ps      168.8 to 205.3 ps
+   power, workload, TT (estimate)        46.4 mW                50.1 mW
+   SRAM power (sign-off allowance)       34.3 mW                37.6 mW
+   static IR drop, VDD / VSS             0.66% / 0.60%          0.72% / 0.66%
+   cells by Vt, R / L / SL               82.8 / 10.4 / 6.8%     79.3 / 13.1 / 7.6%
+   placed instances                      84,086                 84,370
+   utilization after routing             54.8%                  54.9%
+   ===================================== ====================== ======================
+
+- Clock: the chip balances clk_smp at the block and at its front-end as in
+  section 3; the insertion stays within 350 ps at SS. The port registers
+  must lie within 40 ps (5% of 800 ps) of their mean arrival, and they lie
+  within -12.4 to +20.5 ps of the mean of all registers in the own report.
+- Port budgets: the chip's side of each port keeps its absolute figure
+  (330 ps before the tap registers, 400 ps after the coefficient
+  registers), so the block keeps 800 - 330 - 25 = 445 ps for the tap and
+  800 - 400 - 25 = 375 ps for the coefficients, counted from the mean
+  arrival.
+- Timing models: the grade's Liberty models are its own, for its period
+  and its layout. A chip of the faster variant reads ``views/1g25/``, never
+  the models of 1.1, whose arcs belong to another netlist.
+- Power: the power of the workload run at TT rises from 46.4 to 50.1 mW
+  for one instance, about 401 mW for eight. The SRAM allowance is scaled
+  with the clock (3.34, 2.23 and 1.12 mW a macro), and the clock trees take
+  2.7 mW. The workload run is 29.6 us at 800 ps against 30.3 us at 888.9
+  ps, since its packet transfers and resets stand in ns, so its average
+  power rises less than the clock. A chip that runs the block
+  continuously should allow for about 11% more than the 1.125 GHz figure.
+- IR: the block takes 0.72% of the supply on VDD (5.04 mV) and 0.66% on
+  VSS (4.65 mV) of its 2% share, fed at the landing points of section 6.
+- Vt: SLVT cells are 7.6% of the cells (limit 25%), LVT 13.1%, on the
+  imbalance estimator's and the lanes' arithmetic cones that run r14 named.
+  Leakage at TT is 1.7 mW.

@@ -665,3 +665,56 @@ ports, pins, pin order, outline, clock tree and the place of every cell of
 1.0.1. Its netlist is proved equal to the patched RTL, and a proof of the
 1.0.1 netlist against it must find the 48 gain and phase registers, and no
 other point, differing.
+
+12 Speed grade at 1.25 GHz
+==========================
+
+The faster receiver samples at 40 GS/s, so its front-end delivers the tap
+at 40 / 32 = 1.25 GHz. The block is hardened for it a second time, as a
+speed grade with its own sign-off configuration (``merbabu_ske_1g25``). Its
+function is that of release 1.1, the locked RTL with the saturation patch
+of section 11, and its ports, pin shapes, pin order, outline and M9 straps
+are those of the 1.1 layout, so that the faster chip keeps the floorplan and
+the eight placements of the first. Only the implementation changes.
+
+.. table:: What the grade changes
+
+   ================================== ================== ================== ==================================
+   item                               1.125 GHz          1.25 GHz           held by
+   ================================== ================== ================== ==================================
+   clk_smp period                     888.9 ps           800.0 ps           constraint entry file of the grade
+   port-register window (5%)          44.4 ps            40.0 ps            sign-off port skew, clock report
+   tap register from its pin          534 ps             445 ps             port budget (330 ps chip side)
+   coefficient register to its pin    464 ps             375 ps             port budget (400 ps chip side)
+   SRAM power for IR, a macro         3.0, 2.0, 1.0 mW   3.34, 2.23, 1.12   the grade's locked limits
+                                                         mW
+   ================================== ================== ================== ==================================
+
+Everything else stays in absolute terms: 25 ps setup and 8 ps hold
+uncertainty, 330 ps before the tap and strobe registers, 400 ps after the
+coefficient registers, 2.0 ns on the packet streams, insertion at most
+350 ps and skew at most 80 ps, at least 90% of the clk_smp flip-flops gated,
+SLVT at most 25% of cells, static IR drop at most 2% a rail, signals on M1
+to M7. The latency bound stays 512 cycles, 409.6 ns at 1.25 GHz, inside the
+460 ns of guard and preamble; the 465 cycles of 12 lanes are 372 ns.
+
+The minimum reset length of section 6 stands in ns (32 ns), which is 40
+clk_smp cycles at 800 ps. The grade's bench runs set the simulated clk_smp
+period to 800 ps, so resets and crossings run at its clock ratio.
+
+The regional gate enables keep the budget of section 5.3 at 800 ps: about
+800 - 170 - 25 - 90 - 63 = 452 ps from a launch at full insertion to an ICG
+that sees the clock about 170 ps early, some 443 ps after derate, for the
+four gate levels allowed.
+
+The grade's timing is closed by the implementation alone: synthesis at
+800 ps with the same script, placement, tree, repair and routing, with Vt
+and sizes chosen on the paths that miss (runs r14 to r16). No pipeline
+change was needed. A change of that kind would come as a further RTL patch
+with its reason, proved against that patched RTL, with the latency measured
+again at every supported lane count. The cell area must stay within about
+3% of the 1.1 netlist's, so that the placed utilization stays in the window
+of 50% to 54% in the kept outline, and the layout must route with no
+overflow. The M9 straps and the IR feed points are those of 1.1; the macro
+placement, the grid below M9 and the clock trunk may change inside the
+outline.
