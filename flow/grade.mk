@@ -76,3 +76,15 @@ grade-checks: grade-views
 	$(grade_make) scan-sim fourstate-sim || status=1; \
 	$(MAKE) chip-trial CHIP_TRIAL_DIR=$(GRADE_DIR)/chip_trial CHIP_TRIAL_LEF=views/1g25/$(DESIGN_NAME).lef || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The routed picture of the grade, rewritten on every call and committed by
+# hand.
+.PHONY: grade-picture
+
+grade-picture: grade-gds
+	SKE_DEF=$(GRADE_DIR)/final/$(DESIGN_NAME).def SKE_PNG=doc/figures/layout_routed_1g25.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
