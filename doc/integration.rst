@@ -526,10 +526,13 @@ and r13).
 9 Releases
 ==========
 
-The signed-off hand-off is release 1.1, an ECO on the layout of release
-1.0.1, its base. From a clean checkout of its commit, ``make signoff
-SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the release layout and for
-the ECO, and every own check of both passed (run r13). Each release and what
+The signed-off hand-off at 1.125 GHz is release 1.1, an ECO on the layout
+of release 1.0.1, its base. From a clean checkout of its commit, ``make
+signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the release layout
+and for the ECO, and every own check of both passed (run r13). Release 1.2
+adds the 1.25 GHz grade (section 10); from a clean checkout of 9d1644d the
+same command gave SIGNOFF PASS for all three layouts, and every own check of
+each passed (run r18). Each release and what
 changed in it are listed below.
 
 .. table:: Releases
@@ -545,6 +548,9 @@ changed in it are listed below.
                    wire moved out of a pin channel           -2048 has no 12-bit negation; the wire broke
                                                              the keep-out of the chip's wire on
                                                              ``tap_data[577]``
+   1.2     9d1644d 1.25 GHz grade beside the 1.1 layout,     the faster receiver's front-end delivers the
+                   on its footprint (section 10); 1.0.1 and  tap at 1.25 GHz, and its chip keeps the first
+                   1.1 unchanged                             chip's floorplan
    ======= ======= ========================================= =============================================
 
 Release 1.0.1 changes the views alone. Its layout database equals that of
@@ -576,7 +582,8 @@ footprint is that of the 1.1 layout, so the faster chip keeps the first
 chip's floorplan and its eight placements. Its views are under
 ``views/1g25/``; the whole set (GDS, LEF, Liberty of both modes at SS and
 FF, netlist, SPEF and flat SDC by mode) is built by ``make grade-views``.
-Figures in this section come from the grade's whole sign-off, run r17, and
+Figures in this section come from the grade's whole sign-off, run r17,
+repeated with equal figures by the release run r18, and
 the own checks of the same layout (runs r15 and r16) unless a line says
 otherwise.
 

@@ -38,8 +38,20 @@ instances.
    r11 fbc86f7 ECO, sign-off record  84,086       +39.1  0.0   +8.7  0        0     12,831    ``r11_eco``
    r12 779d5f4 release 1.1, stopped  84,018       +39.1  0.0   +8.7  0        0     12,825    ``r12_release_11``
    r13 b07b3ae release 1.1, PASS     84,086       +39.1  0.0   +8.7  0        0     12,831    ``r13_release_11``
+   r14 5a6ce1b 1.1 timed at 800 ps   84,086       -55.5  -9344 >0    n/a      n/a   12,831    ``r14_grade_need``
+   r15 9785b23 1g25 GDS, views FAIL  84,370       +23.1  0.0   +9.2  0        0     12,896    ``r15_grade_layout``
+   r16 5a6ce1b 1g25 GDS, views PASS  84,370       +23.1  0.0   +9.2  0        0     12,896    ``r15_grade_layout``
+   r17 5a6ce1b 1g25 sign-off, PASS   84,370       +29.2  0.0   +8.9  0        0     12,896    ``r17_grade_signoff``
+   r18 9d1644d release 1.2, PASS     84,370       +29.2  0.0   +8.9  0        0     12,896    ``r18_release_12``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
+Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
+timed the 1.1 ECO layout at 800 ps without changing it, so its slack is the
+need of that layout at the grade's period, in the layout tool's session of
+``scripts/path_classes.tcl``, which found no hold endpoint under 0 ps. Runs r15
+and r16 give the layout tool's own figures, r17 and r18 the sign-off's. The
+row of run r18 gives the grade; its two 1.125 GHz layouts, signed off in the
+same run, have the figures of run r13.
 The row of run r12 gives its release layout, which passed. Its ECO sign-off
 stopped before the timing checks (``r12_release_11``). The row of run r13
 gives its ECO layout, the hand-off of release 1.1; its release layout, signed
