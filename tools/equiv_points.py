@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# equiv_points.py : differing points of an eqcheck report against a list
+# equiv_points.py : both eqcheck reports of the ECO comparison judged
 # ==============================================================================
 
 import json
@@ -8,44 +8,101 @@ import re
 import sys
 
 
+def read(report_file, faults):
+    try:
+        with open(report_file) as file:
+            report = json.load(file)
+        comparison = report["comparison"]
+        summary = {
+            "verdict": report["verdict"],
+            "exit": report["exit_code"],
+            "compared": comparison["compare_points_compared"],
+            "comparable": comparison["compare_points_comparable"],
+            "collected": [design["compare_points"]["collected"] for design in report["designs"]],
+            "truncated": comparison["differences_truncated"],
+            "undecided": report["diagnosis"]["undecided"] if "diagnosis" in report else
+                         0 if report["verdict"] == "EQUIVALENT" else "unknown",
+            "differences": [(difference["golden"], difference["candidate"], difference["witness_complete"])
+                            for difference in comparison["differences"]],
+            "leaves": {failing["golden"] for failing in report.get("diagnosis", {}).get("failing", [])
+                       if failing["golden"] == failing["candidate"] and len(set(failing["values"])) == 2},
+        }
+        summary["open"] = sum(design["compare_points"][key] for design in report["designs"]
+                              for key in ("one_sided", "open", "broken"))
+        summary["open"] += sum(sum(design["compare_points"]["skipped"].values()) for design in report["designs"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        faults.append(f"{report_file} cannot be read ({type(error).__name__} {error})")
+        return None
+    return summary
+
+
+def line(step, summary):
+    print(f"{step:<7} {summary['verdict']} (exit {summary['exit']}): {summary['compared']} of "
+          f"{summary['comparable']} compare points compared, {len(summary['differences'])} differ, "
+          f"{summary['undecided']} undecided, {summary['open']} open"
+          f"{', list truncated' if summary['truncated'] else ''}")
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: equiv_points.py REPORT.json PATTERN COUNT")
-    report_file, pattern, count = sys.argv[1], re.compile(sys.argv[2]), int(sys.argv[3])
-    with open(report_file) as file:
-        report = json.load(file)
-
-    comparison = report["comparison"]
-    points = sorted({difference["golden"] for difference in comparison["differences"]})
-    candidates = sorted({difference["candidate"] for difference in comparison["differences"]})
-    open_points = sum(design["compare_points"][key] for design in report["designs"]
-                      for key in ("one_sided", "open", "broken"))
-    undecided = report["diagnosis"]["undecided"]
-
-    print(f"verdict {report['verdict']} (exit {report['exit_code']})")
-    print(f"compare points {comparison['compare_points_compared']} compared, "
-          f"{comparison['differences_found']} differ, {undecided} undecided, {open_points} open")
-    for point in points:
-        print(f"differs {point}")
-
-    # Every other point must have been proved equal, so the list is complete.
+    if len(sys.argv) != 6:
+        sys.exit("usage: equiv_points.py CUT_LIST REST_REPORT POINTS_REPORT PATTERN COUNT")
+    cut_file, rest_file, points_file = sys.argv[1:4]
+    pattern, count = re.compile(sys.argv[4]), int(sys.argv[5])
     faults = []
-    if report["verdict"] != "NOT-EQUIVALENT":
-        faults.append(f"verdict is {report['verdict']}")
-    if comparison["differences_truncated"] or undecided or open_points:
-        faults.append("the list of differences is not complete")
-    if points != candidates:
-        faults.append("the two designs name different points")
-    unexpected = [point for point in points if not pattern.fullmatch(point)]
-    if unexpected:
-        faults.append(f"{len(unexpected)} points outside the pattern, first {unexpected[0]}")
-    if len(points) != count:
-        faults.append(f"{len(points)} points differ, {count} expected")
+
+    # Points set aside
+    try:
+        with open(cut_file) as file:
+            aside = sorted(re.findall(r"^cut (\S+) to ", file.read(), re.M))
+    except OSError as error:
+        faults.append(f"{cut_file} cannot be read ({error})")
+        aside = []
+    print(f"aside   {len(aside)} points, cut to inputs in both netlists")
+    if len(aside) != count or not all(pattern.fullmatch(point) for point in aside):
+        faults.append(f"{len(aside)} points set aside, {count} expected in the pattern")
+
+    # Every other point proved equal
+    rest = read(rest_file, faults)
+    if rest:
+        line("rest", rest)
+        if rest["verdict"] != "EQUIVALENT" or rest["exit"] != 0:
+            faults.append(f"rest: verdict is {rest['verdict']}")
+        for golden, _, _ in rest["differences"]:
+            faults.append(f"rest: {golden} differs outside the points set aside")
+        if rest["undecided"] or rest["open"] or rest["truncated"]:
+            faults.append("rest: not every point is decided")
+        if rest["compared"] != rest["comparable"] or set(rest["collected"]) != {rest["compared"]}:
+            faults.append("rest: not every compare point was compared")
+
+    # The points set aside shown to differ, by a whole trace or by values of
+    # the leaves of their cones. Points that this run leaves undecided are
+    # outside them, and were proved in rest.
+    points = read(points_file, faults)
+    if points:
+        line("points", points)
+        traced = {golden for golden, candidate, whole in points["differences"] if golden == candidate and whole}
+        valued = {golden for golden, _, _ in points["differences"] if golden in points["leaves"]} - traced
+        shown = traced | valued
+        print(f"shown   {len(traced)} by a whole trace, {len(valued)} by the values of their leaves")
+        for golden, _, _ in points["differences"]:
+            print(f"differs {golden}")
+        if points["verdict"] != "NOT-EQUIVALENT" or points["exit"] != 1:
+            faults.append(f"points: verdict is {points['verdict']}")
+        if points["open"]:
+            faults.append("points: compare points are open")
+        for golden in sorted({golden for golden, _, _ in points["differences"]} - set(aside)):
+            faults.append(f"points: {golden} differs outside the points set aside")
+        missing = sorted(set(aside) - set(shown))
+        if missing:
+            faults.append(f"points: {len(missing)} points set aside are not shown to differ, first {missing[0]}")
+        if rest and points["collected"] != rest["collected"]:
+            faults.append("the two runs collected different compare points")
+
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print(f"PASS exactly the {count} expected points differ")
+    print(f"PASS {rest['compared'] - count} points proved equal, the {count} points set aside differ")
 
 
 if __name__ == "__main__":
