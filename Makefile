@@ -101,7 +101,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/done FORCE | build
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/done FORCE | build
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(SETTINGS) flow/setup.tcl \
-	    flow/place.tcl flow/scan_stitch.tcl,$(STAGE_SETTINGS))
+	    flow/place.tcl flow/scan_stitch.tcl $(SPARE_FILES),$(STAGE_SETTINGS))
 
 $(CHECK_DIR)/inputs.sha: $(PLACE_DIR)/done FORCE | build
 	$(call stamp,$(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC_FILES) $(SETTINGS) \
@@ -153,6 +153,7 @@ include flow/chip_trial.mk
 include eco/eco.mk
 include eco/layout.mk
 include flow/grade.mk
+include flow/spare.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures

@@ -401,6 +401,7 @@ proc region_mean {region corner} {
 # closest to 30 ps ahead of its region's registers. That covers most of the
 # macros' hold time without hold buffers on their inputs.
 set sram_lead 30.0
+set sram_nets {}
 foreach sram $srams {
     lassign $sram region iterm
     set target [expr {[region_mean $region slow] - $sram_lead}]
@@ -422,8 +423,49 @@ foreach sram $srams {
         }
     }
     $iterm connect $best
+    lappend sram_nets $best
 }
 estimate_parasitics -placement
+
+# An SRAM clock pin is a load of 25 fF, which the tree builder did not see
+# when it sized the net's driver. With SRAM_NET_LOAD_PER_DRIVE set (fF for
+# each unit of drive strength), the driver of every net that took SRAM pins
+# becomes the smallest tree cell that carries the net's load at that rate. In
+# the 1.25 GHz layout with spare cells, both capture SRAMs of a pair landed
+# on a BUFx4 net of 74 fF, 81 ps, which put 16 capture registers past the
+# 350 ps insertion limit.
+proc net_load {net} {
+    with_output_to_variable text [list report_net -digits 2 [$net getName]]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+        error "no load found for [$net getName]"
+    }
+    return $load
+}
+if {[info exists ::env(SRAM_NET_LOAD_PER_DRIVE)]} {
+    foreach net [lsort -unique $sram_nets] {
+        set driver [[$net getFirstOutput] getInst]
+        set cell   [[$driver getMaster] getName]
+        if {$cell ni $tree_cells} {
+            continue
+        }
+        set load [net_load $net]
+        set want [lindex $tree_cells end]
+        foreach candidate $tree_cells {
+            regexp {BUFx([0-9]+)} $candidate -> strength
+            if {$strength * $::env(SRAM_NET_LOAD_PER_DRIVE) >= $load} {
+                set want $candidate
+                break
+            }
+        }
+        regexp {BUFx([0-9]+)} $cell -> have
+        regexp {BUFx([0-9]+)} $want -> need
+        if {$need > $have} {
+            puts [format "SRAM net %s: %.1f fF, %s to %s" [$net getName] $load $cell $want]
+            replace_cell $driver $want
+        }
+    }
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Region depths

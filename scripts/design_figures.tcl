@@ -44,14 +44,25 @@ proc is_sequential {master} {
 # Placed instances and Vt share
 # ------------------------------------------------------------------------------
 
+# Spare cells for metal-only changes (spare_*) drive nothing and are left
+# out of every figure here by name, and counted on their own.
+proc is_spare {inst} {
+    return [string match "spare_*" [$inst getName]]
+}
+
 # Fill, decap and tap cells are not counted, macros are.
 set placed 0
 set slvt 0
+set spares 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP|FILLERxp)} $name]} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spares
         continue
     }
     incr placed
@@ -64,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 set slvt_pct [expr {100.0 * $slvt / $placed}]
 puts "FIGURE placed_instances $placed"
+puts "FIGURE spare_instances_left_out $spares"
 puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
 puts [format "FIGURE slvt_pct %.1f" $slvt_pct]
 # The plan's size, corrected to the first layout at 12 lanes (specification,
@@ -118,7 +130,7 @@ set smp_gated 0
 set untraced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_sequential $master] || [$inst findITerm CLK] eq "NULL"} {
+    if {![is_sequential $master] || [$inst findITerm CLK] eq "NULL" || [is_spare $inst]} {
         continue
     }
     lassign [trace_clock $inst] root gated

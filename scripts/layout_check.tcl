@@ -59,12 +59,19 @@ judge outline_aspect [expr {abs($ratio - 2.0) <= 0.04}] \
 # ------------------------------------------------------------------------------
 
 set macros {}
+# Spare cells for metal-only changes (spare_*) are left out of the
+# utilization and the scan figures by name, and their area is reported.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[string match "spare_*" [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    } elseif {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] ne "CORE_SPACER"} {
@@ -158,6 +165,10 @@ set floor_max [expr {[info exists ::env(SKE_UTIL_MAX)] ? $::env(SKE_UTIL_MAX) : 
 judge utilization [expr {$utilization >= $floor_min && $utilization <= $floor_max}] \
     [format "%.1f %% (cells %.0f um2, macros %.0f um2), window %.0f to %.0f %%" \
         $utilization $cell_area $macro_area $floor_min $floor_max]
+if {$spare_count > 0} {
+    puts [format "NOTE spare cells left out: %d cells, %.1f um2, %.2f %% of the core" \
+        $spare_count $spare_area [expr {100.0 * $spare_area / ($core_w * $core_h)}]]
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -410,7 +421,7 @@ judge scan_balance [expr {[llength $balance_faults] == 0}] \
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match "DFF*" $master]} {
+    if {[string match "DFF*" $master] && ![string match "spare_*" [$inst getName]]} {
         set name [clean_name [$inst getName]]
         if {![string match "*u_sync*" $name] && ![string match "*first_stage*" $name] && ![string match "*second_stage*" $name]} {
             lappend plain $name
