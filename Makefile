@@ -154,6 +154,7 @@ include eco/eco.mk
 include eco/layout.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/spare_figure.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
