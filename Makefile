@@ -190,16 +190,20 @@ pictures: $(FINAL_DIR)/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The release layout, its saturation ECO and the 1.25 GHz grade to GDS and
-# views, then for each the sign-off command and the project's own checks of
-# the targets that it does not measure, one sign-off at a time. Every step
-# runs; the target fails if any of them failed. SIGNOFF_FLAGS passes
-# --record or --release to the sign-off command, SIGNOFF_JOBS its job count.
+# The release layout, its saturation ECO and the two layouts of release 1.3
+# with spare cells to GDS and views, then for each the sign-off command and
+# the project's own checks of the targets that it does not measure, one
+# sign-off at a time. The 1.25 GHz layout of release 1.2, without spares,
+# leaves this target with release 1.3, since its successor with spares holds
+# the same targets on the same footprint; flow/grade.mk still builds it.
+# Every step runs; the target fails if any of them failed. SIGNOFF_FLAGS
+# passes --record or --release to the sign-off command, SIGNOFF_JOBS its job
+# count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff
-signoff: gds views eco-synth eco-layout eco-views eco-design grade-views grade-design
+signoff: gds views eco-synth eco-layout eco-views eco-design spare-views spare-design 1g25_spare-views 1g25_spare-design
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) database-check || status=1; \
@@ -214,6 +218,8 @@ signoff: gds views eco-synth eco-layout eco-views eco-design grade-views grade-d
 	$(MAKE) fourstate-sim || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) grade-checks || status=1; \
+	for layout in $(SPARE_LAYOUTS); do \
+	    signoff run signoff/$(DESIGN_NAME)_$$layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) $$layout-checks || status=1; \
+	done; \
 	exit $$status

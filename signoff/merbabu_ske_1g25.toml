@@ -53,11 +53,7 @@ reason = "the 1.25 GHz chip reuses the 1.125 GHz chip's floorplan, so the grade 
 # Committed views
 # ------------------------------------------------------------------------------
 
-# The grade's abstract and timing models, renewed by make grade-views-update.
-[[rebuilt]]
-committed = "views/1g25/merbabu_ske.lef"
-built     = "build/1g25/views/merbabu_ske.lef"
-
-[[rebuilt]]
-committed = "views/1g25/merbabu_ske_*.lib"
-built     = "build/1g25/views/merbabu_ske_*.lib"
+# The views of release 1.2, those of this layout, stand at the release's
+# commit. From release 1.3 views/1g25/ holds those of the 1.25 GHz layout
+# with spare cells (signoff/merbabu_ske_1g25_spare.toml), and this layout
+# leaves make signoff.

@@ -74,12 +74,6 @@ max    = 180
 # Committed views
 # ------------------------------------------------------------------------------
 
-# From release 1.1 the views under views/ are those of the ECO layout,
-# renewed by make eco-views-update.
-[[rebuilt]]
-committed = "views/merbabu_ske.lef"
-built     = "build/eco/views/merbabu_ske.lef"
-
-[[rebuilt]]
-committed = "views/merbabu_ske_*.lib"
-built     = "build/eco/views/merbabu_ske_*.lib"
+# The views of release 1.1, those of this layout, stand at the release's
+# commit. From release 1.3 views/ holds those of the 1.125 GHz layout with
+# spare cells (signoff/merbabu_ske_spare.toml).
