@@ -26,9 +26,10 @@ spare-figure:
 # Failing case
 # ------------------------------------------------------------------------------
 
-# The copy without the groups at the X registers must add exactly one failure
-# to those of SPARE_DEF, the X count, while the Y count still passes. Faults
-# that SPARE_DEF already has are left to spare-figure.
+# The copy without the groups at the X registers must fail the X count and
+# still pass the Y count. Apart from the X count it may add only the distance
+# failure, since taking the groups away leaves a hole in the grid there.
+# Faults that SPARE_DEF already has are left to spare-figure.
 spare-figure-case:
 	mkdir -p $(SPARE_CASE_DIR)
 	python3 tests/cases/spare_figure/spare_case.py $(SPARE_DEF) $(SPARE_CASE_DEF)
@@ -36,7 +37,8 @@ spare-figure-case:
 	{ $(call spare_figure,$(SPARE_CASE_DEF)) > $(SPARE_CASE_DIR)/case.log 2>&1; test $$? -eq 1; }
 	grep -E '^(FAIL|PASS spare_gates)' $(SPARE_CASE_DIR)/case.log
 	grep -q '^PASS spare_gates_x ' $(SPARE_CASE_DIR)/source.log \
+	    && grep -q '^FAIL spare_gates_x ' $(SPARE_CASE_DIR)/case.log \
 	    && grep -q '^PASS spare_gates_y ' $(SPARE_CASE_DIR)/case.log \
-	    && diff <({ grep -o '^FAIL \S*' $(SPARE_CASE_DIR)/source.log; echo 'FAIL spare_gates_x'; } | sort) \
-	        <(grep -o '^FAIL \S*' $(SPARE_CASE_DIR)/case.log | sort) \
-	    && echo "case without the groups at the X registers fails on the X count alone, as it must"
+	    && diff <({ grep -o '^FAIL \S*' $(SPARE_CASE_DIR)/source.log | grep -v 'spare_distance$$'; echo 'FAIL spare_gates_x'; } | sort) \
+	        <(grep -o '^FAIL \S*' $(SPARE_CASE_DIR)/case.log | grep -v 'spare_distance$$' | sort) \
+	    && echo "case without the groups at the X registers fails on the X count and passes the Y count, as it must"

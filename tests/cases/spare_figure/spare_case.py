@@ -16,7 +16,7 @@ LEF_FILES = [PLATFORM_DIR / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for t
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*)$")
 LOCATION  = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)")
 REGISTER  = re.compile(r"^u_imbalance\.g_correction\[([01])\]\.u_correction\.(gain|phase)\[(\d+)\]\$")
-GROUP     = re.compile(r"^(spare_\d+)_(tie|\d+_[a-z0-9]+)$")
+GROUP     = re.compile(r"^(spare_\d+)_(tie|lo|\d+_[a-z0-9]+)$")
 COPIES    = {"x": "0", "y": "1"}
 
 
