@@ -17,7 +17,15 @@ SIGNOFF_CONFIG            = signoff/merbabu_ske_1g25_spare.toml
 
 export SPARE_PITCH        = 30
 export SPARE_REACH        = 10
-SPARE_FILES               = flow/spare.tcl flow/abstract.tcl
+SPARE_FILES               = flow/spare.tcl flow/abstract.tcl flow/port_buffers.tcl
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Each port's buffer stays at its pin from placement on, with nothing between
+# them (flow/port_buffers.tcl).
+export PORT_BUFFERS_KEPT  = 1
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -34,7 +34,15 @@ export CORE_SITES         = 5692
 # A group near each point of a 30 um grid, on free sites within 10 um of it.
 export SPARE_PITCH        = 30
 export SPARE_REACH        = 10
-SPARE_FILES               = flow/spare.tcl flow/abstract.tcl
+SPARE_FILES               = flow/spare.tcl flow/abstract.tcl flow/port_buffers.tcl
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Each port's buffer stays at its pin from placement on, with nothing between
+# them (flow/port_buffers.tcl).
+export PORT_BUFFERS_KEPT  = 1
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -97,6 +97,10 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 
+if {[info exists ::env(PORT_BUFFERS_KEPT)]} {
+    source flow/port_buffers.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Timing at the slow corner
 # ------------------------------------------------------------------------------
