@@ -196,16 +196,19 @@ pictures: $(FINAL_DIR)/done
 # sign-off at a time. The 1.25 GHz layout of release 1.2, without spares,
 # leaves this target with release 1.3, since its successor with spares holds
 # the same targets on the same footprint; flow/grade.mk still builds it.
-# Every step runs; the target fails if any of them failed. SIGNOFF_FLAGS
+# The views are built first and each layout's view check runs as a step of
+# its own. Every step runs; the target fails if any of them failed. SIGNOFF_FLAGS
 # passes --record or --release to the sign-off command, SIGNOFF_JOBS its job
 # count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff
-signoff: gds views eco-synth eco-layout eco-views eco-design spare-views spare-design 1g25_spare-views 1g25_spare-design
+signoff: gds views-built eco-synth eco-layout eco-views-built eco-design \
+         spare-views-built spare-design 1g25_spare-views-built 1g25_spare-design
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) database-check || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) ir-sources-check || status=1; \
@@ -217,6 +220,7 @@ signoff: gds views eco-synth eco-layout eco-views eco-design spare-views spare-d
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	for layout in $(SPARE_LAYOUTS); do \
 	    signoff run signoff/$(DESIGN_NAME)_$$layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -93,10 +93,13 @@ include tools/eco_equiv.mk
 # their own. The committed views follow the ECO layout from release 1.1.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
-.PHONY: eco-views eco-views-test eco-views-update
+.PHONY: eco-views eco-views-built eco-views-test eco-views-update
 
 eco-views: $(ECO_FINAL_DIR)/done
 	$(MAKE) views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)
+
+eco-views-built: $(ECO_FINAL_DIR)/done
+	$(MAKE) views-built VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)
 
 eco-views-test: eco-views
 	$(MAKE) views-test VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_FROM=$(ECO_FINAL_DIR)

@@ -8,7 +8,8 @@
 # GRADE=1g25_spare at 800 ps. Each is the stages of the Makefile in a make of
 # its own, with its settings file (flow/config_NAME.mk), its build folder
 # and its sign-off configuration. The targets of one layout are NAME-place,
-# NAME-gds, NAME-views, NAME-views-update, NAME-views-test, NAME-design,
+# NAME-gds, NAME-views (built and checked), NAME-views-built,
+# NAME-views-update, NAME-views-test, NAME-design,
 # NAME-checks and NAME-picture.
 
 SPARE_LAYOUTS := spare 1g25_spare
@@ -26,7 +27,7 @@ spare_picture_1g25_spare := doc/figures/layout_routed_1g25_spare.png
 
 # $(call spare_targets,NAME)
 define spare_targets
-.PHONY: $(1)-place $(1)-gds $(1)-views $(1)-views-update $(1)-views-test $(1)-design $(1)-checks $(1)-picture
+.PHONY: $(1)-place $(1)-gds $(1)-views $(1)-views-built $(1)-views-update $(1)-views-test $(1)-design $(1)-checks $(1)-picture
 
 $(1)-place: eco-rtl
 	$$(MAKE) --no-print-directory GRADE=$(1) place
@@ -37,10 +38,13 @@ $(1)-gds: eco-rtl
 $(1)-views: $(1)-gds
 	$$(MAKE) --no-print-directory GRADE=$(1) views
 
-$(1)-views-update: $(1)-views
+$(1)-views-built: $(1)-gds
+	$$(MAKE) --no-print-directory GRADE=$(1) views-built
+
+$(1)-views-update: $(1)-views-built
 	$$(MAKE) --no-print-directory GRADE=$(1) views-update
 
-$(1)-views-test: $(1)-views
+$(1)-views-test: $(1)-views-built
 	$$(MAKE) --no-print-directory GRADE=$(1) views-test
 
 # The description of the starting layout, with the flow entry of this one.
@@ -54,13 +58,15 @@ $(spare_dir_$(1))/design.json: $(spare_from_$(1))
 	    design["flow"]["config"] = config; \
 	    json.dump(design, open(target, "w"), indent=2)' $$< $$@ flow/config_$(1).mk
 
-# The checks of the grade (flow/grade.mk) on this layout: layout check of the
-# placed DEF, feed points on the M9 straps, design figures, the clock report
-# by region, equivalence of the placed netlist to the RTL of 1.1, scan shift,
-# four-state reset, the chip trial on this layout's abstract, and the spare
-# figure of the final DEF. Every one runs; the target fails if any failed.
-$(1)-checks: $(1)-views
+# The checks of the grade (flow/grade.mk) on this layout: the view check,
+# layout check of the placed DEF, feed points on the M9 straps, design
+# figures, the clock report by region, equivalence of the placed netlist to
+# the RTL of 1.1, scan shift, four-state reset, the chip trial on this
+# layout's abstract, and the spare figure of the final DEF. Every one runs;
+# the target fails if any failed.
+$(1)-checks: $(1)-views-built
 	status=0; \
+	$$(MAKE) --no-print-directory GRADE=$(1) views || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) layout-check || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) ir-sources-check || status=1; \
 	SKE_DEF=$(spare_dir_$(1))/final/$$(DESIGN_NAME).def $$(OPENROAD) -exit -no_init \

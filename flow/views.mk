@@ -27,9 +27,13 @@ COMMITTED_VIEWS = $(DESIGN_NAME).lef \
 session_corner_SS := slow
 session_corner_FF := fast
 
-.PHONY: views views-update
+.PHONY: views views-built views-update
 
-views: $(VIEWS_DIR)/done
+# views builds the views and checks them; views-built only builds them, so
+# that make signoff can sign off every layout and run each view check as a
+# step of its own, whose failure fails the target without hiding the others.
+views: $(VIEWS_DIR)/checked
+views-built: $(VIEWS_DIR)/done
 
 # ------------------------------------------------------------------------------
 # Input stamp
@@ -87,8 +91,8 @@ endef
 # and procedure into plain commands, and the grep line fails the stage if one
 # still reads a file.
 #
-# Each view is then checked against the routed design, its port timing in a
-# flat timer session of each mode and corner.
+# Each view is then compared with the routed design, its port timing in a
+# flat timer session of each mode and corner, and checked by the next stage.
 $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	rm -f $@
 	mkdir -p $(UNDRIVEN_DIR) $(PORT_TIMING_DIR)
@@ -107,6 +111,11 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	    $(call port_timing,$(mode),$(corner),flat,PORT_DEF=$(VIEW_FROM)/$(DESIGN_NAME).def PORT_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef) \
 	    $(call port_timing,$(mode),$(corner),model,PORT_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib PORT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef)))
+	touch $@
+
+# The view check of the built views; its stamp stands only while it passes.
+$(VIEWS_DIR)/checked: $(VIEWS_DIR)/done
+	rm -f $@
 	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(VIEW_FROM) VIEW_MODES="$(VIEW_MODES)" VIEW_INTRUDERS_MAX=$(VIEW_INTRUDERS_MAX) $(OPENROAD) -exit -no_init scripts/views_check.tcl \
 	    > $(VIEWS_DIR)/check.log 2>&1 || $(call failed,$(VIEWS_DIR)/check.log)
 	grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_DIR)/check.log
