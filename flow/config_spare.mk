@@ -41,8 +41,11 @@ SPARE_FILES               = flow/spare.tcl flow/abstract.tcl flow/port_buffers.t
 # ------------------------------------------------------------------------------
 
 # Each port's buffer stays at its pin from placement on, with nothing between
-# them (flow/port_buffers.tcl).
+# them, and the net of the held test_mode input is buffered in clusters
+# (flow/port_buffers.tcl).
 export PORT_BUFFERS_KEPT  = 1
+# test_mode's loads in clusters of this size (um), each with a buffer.
+export HELD_NET_RADIUS    = 30
 
 # ------------------------------------------------------------------------------
 # Routing
