@@ -20,7 +20,8 @@ The table below gives each case with its severity, its fix or the reason for
 none, and the bench run or flow check that covers it. Rows 1 to 13 were found
 in the plan and rows 14 to 18 in the interface specification. Rows 19 to 23
 were found in the plan of the 1.25 GHz grade (specification, section 12),
-before any work on the grade. Bench runs are named by their plusarg.
+before any work on the grade, and rows 24 to 26 in the plan of the spare
+cells (specification, section 13), before any work on the spares. Bench runs are named by their plusarg.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -277,6 +278,51 @@ before any work on the grade. Bench runs are named by their plusarg.
      - the sign-off's frozen check of the grade against the 1.1 DEF (ports,
        pins, pin order, outline), the own feed-point check on the grade's
        final DEF, and the chip route trial on the grade's abstract
+   * - 24
+     - The plan listed the spare cells as allowed findings of the sign-off's
+       structure check, because their outputs are constant. That check
+       judges constant outputs and unread inputs at the block's ports only,
+       and every spare input is tied, so an entry for ``spare_*`` would match
+       no finding, and an entry that matches nothing fails the check: both
+       spare configurations would end in SIGNOFF FAIL.
+     - medium
+     - Fixed. Neither spare configuration has an allow entry; the sign-off
+       needs none for tied spares. The own spare figure checks that every
+       spare input is on its group's tie and every spare output is open.
+     - the structure check of both spare sign-offs (runs r21 and r22); the
+       own spare figure on both final DEFs
+   * - 25
+     - The plan put the spares into the routed databases of 1.1 and 1.2 and
+       claimed that no existing wire would move. An incremental route on a
+       routed database also moves neighbouring wires and the clock trunks,
+       and the frozen check compares the tree's cells, places and sinks but
+       not its wires, so shifted trunk wires would pass it while arrivals
+       move against the 8 ps hold uncertainty and the 44.4 or 40 ps
+       port-register window, and the trunk figures carried over would no
+       longer hold.
+     - medium
+     - Fixed. Both hand-offs are laid out again on the 1.1 footprint, with
+       the spares created after global placement (``flow/spare.tcl``), so
+       the ties route with every other net and closure, the trunk figures by
+       region and the views are measured on the final layouts.
+     - the sign-off of both spare configurations (slack, clocks, frozen
+       ports, pins, pin order and outline against 1.1; runs r21 and r22) and
+       the own clock report by region on each spare layout
+   * - 26
+     - The sizing figure counted the spare gates within 40 um of all 48
+       gain and phase registers against 68. With the registers in two
+       clusters, one per polarization, 60 gates near one cluster and 12 near
+       the other would pass the figure while a fix at the second found 12
+       of its 34 gates.
+     - low
+     - Fixed. The figure is counted per polarization, 34 gates within 40 um
+       of the centroid of that polarization's 24 registers. In both spare
+       layouts the two centroids lie 10 to 13 um apart, not in two distant
+       clusters, so each polarization's count also holds the other's groups.
+     - the own spare figure on both spare layouts; its failing case on the
+       1.125 GHz layout (``make spare-figure-case``), which removes the
+       groups nearest the X registers and fails the X count while the Y
+       count passes
 
 2 Flow checks
 =============

@@ -19,8 +19,10 @@ marked as estimates rest on the macros' typical-only views.
 
 The block is delivered as the views below, all built by ``make views`` from
 the final database into ``build/views``, each corner and mode in a session of
-its own. The LEF and the four Liberty files are also committed under
-``views/``, and the sign-off holds those copies equal to the ones just built.
+its own. The LEF and the four Liberty files of the current hand-offs, the
+layouts with spare cells of release 1.3 (section 11), are committed under
+``views/`` and ``views/1g25/``, and their sign-offs hold those copies equal
+to the ones just built.
 GDS, netlist and SPEF are built, never committed.
 
 .. table:: Delivered views
@@ -532,8 +534,10 @@ signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the release layout
 and for the ECO, and every own check of both passed (run r13). Release 1.2
 adds the 1.25 GHz grade (section 10); from a clean checkout of 9d1644d the
 same command gave SIGNOFF PASS for all three layouts, and every own check of
-each passed (run r18). Each release and what
-changed in it are listed below.
+each passed (run r18). Release 1.3 replaces both hand-offs with layouts that
+hold spare cells (section 11); its views are under ``views/`` and
+``views/1g25/``, and those of 1.1 and 1.2 stand at their release commits.
+Each release and what changed in it are listed below.
 
 .. table:: Releases
 
@@ -551,6 +555,9 @@ changed in it are listed below.
    1.2     9d1644d 1.25 GHz grade beside the 1.1 layout,     the faster receiver's front-end delivers the
                    on its footprint (section 10); 1.0.1 and  tap at 1.25 GHz, and its chip keeps the first
                    1.1 unchanged                             chip's floorplan
+   1.3     (run    both hand-offs laid out again with spare  a fix after the chip's base layers are
+           r22)    cells on the 1.1 footprint (section 11);  committed can be made only in metal, which
+                   1.0.1 and 1.1 unchanged                   needs unused cells in the block
    ======= ======= ========================================= =============================================
 
 Release 1.0.1 changes the views alone. Its layout database equals that of
@@ -659,3 +666,116 @@ otherwise.
 - Vt: SLVT cells are 7.6% of the cells (limit 25%), LVT 13.1%, on the
   imbalance estimator's and the lanes' arithmetic cones that run r14 named.
   Leakage at TT is 1.7 mW.
+
+11 Spare cells (release 1.3)
+============================
+
+Release 1.3 lays out both hand-offs again with spare cells for metal-only
+changes (specification, section 13): the 1.125 GHz layout, whose views are
+under ``views/``, and the 1.25 GHz layout, whose views are under
+``views/1g25/``. Both keep the ports, pin shapes, pin order, outline and M9
+straps of 1.1, so sections 2, 6 and 8 and section 10.1 hold for them
+unchanged. Their netlists, models and clock arrivals are new, so a chip
+reads the views of the layout that it places and no other. The figures of
+this section come from the final layouts of run r20 unless a line names
+another run.
+
+11.1 Inventory
+--------------
+
+Each layout holds 44 groups of 14 cells, 616 cells in all, at the same
+places in both (``spare.rpt`` of the placement stage). Every group holds
+the same cells (specification, section 13.2), so by type the block has 44
+each of DFFHQNx1, XOR2x2, AOI22x1, OAI22x1, AND3x1, OR3x1, BUFx2 and
+TIELOx1, and 88 each of NAND2x1, NOR2x1 and INVx1, all RVT. The groups lie
+on a 30 um grid from (20.8, 19.0) to (290.8, 139.0) um, each within 10 um
+of its point.
+
+.. table:: Spare groups by region of the floorplan
+
+   ================================ ====== ======= ======================================
+   region                           groups gates   groups
+   ================================ ====== ======= ======================================
+   bank band (y below 94.5 um)      30     360     ``spare_00`` to ``spare_29``
+   capture channels                 8      96      ``spare_30`` to ``spare_33``,
+                                                   ``spare_35``, ``_38``, ``_39``, ``_42``
+   input band (y above 142.3 um)    6      72      ``spare_34``, ``_36``, ``_37``,
+                                                   ``_40``, ``_41``, ``_43``
+   total                            44     528
+   ================================ ====== ======= ======================================
+
+The six grid points at y = 109 um inside the capture macros take no group.
+No standard cell of either layout lies more than 24.6 um from the centre of
+a group (spare figure). Within 40 um of the gain and phase registers of the
+X and Y corrections lie 68 and 69 spare gates in the 1.125 GHz layout, and 55
+and 52 in the 1.25 GHz layout, against the 34 that the saturation ECO of
+1.1 took per polarization.
+
+11.2 A metal-only change
+------------------------
+
+1. Write the change as a netlist edit on the layout's netlist
+   (``build/spare/views`` or ``build/1g25_spare/views``): each new gate is
+   a named spare ``spare_NN_II_cell`` of the nearest group, never a new
+   instance.
+2. Cut each used spare input from its group's tie net ``spare_NN_lo`` and
+   connect it to its new net; keep the unused inputs on the tie.
+3. Route the touched nets incrementally on M1 to M7 with every cell, the
+   base layers and the M8 and M9 grid left as they are, and fill again only
+   where wires moved.
+4. Prove the edited netlist equal to the changed RTL, and prove the old
+   netlist against it with only the changed registers differing, as for the
+   ECO of 1.1.
+5. Sign the changed layout off with its configuration, and write its views
+   again, each corner in a session of its own.
+
+11.3 Limits
+-----------
+
+- A new register takes a spare DFFHQNx1, which has no scan twin, so it is
+  on no chain and its faults are not tested by scan.
+- Its CLK goes to the nearest gated clock net of its region, which adds one
+  sink and its wire to that net. The change must time that
+  register's arrival against its region (8 ps of hold uncertainty) and
+  check the net's slew; a register beside the ports adds to the
+  port-register window (44.4 ps, or 40 ps at 1.25 GHz).
+- The gates are RVT in drive x1 or x2 (the XOR2 in x2). A path that needs
+  more strength takes two gates in parallel or the BUFx2.
+- A change larger than the 528 spare gates, or one that needs a cell type
+  that no group holds, needs a new layout.
+
+11.4 Clocks of the 1.3 layouts
+------------------------------
+
+Insertion delay of clk_smp by region from the own clock report of each final
+layout (run r20), min and max in ps, with the skew inside the region.
+
+.. table:: clk_smp insertion by region
+
+   ============ ====== ======================= =======================
+   region       sinks  1.125 GHz, SS (FF)      1.25 GHz, SS (FF)
+   ============ ====== ======================= =======================
+   bank         9,816  288.6 to 318.6, 30.0    284.5 to 319.1, 34.6
+                       (176.6 to 205.7)        (172.1 to 203.2)
+   capture      3,092  279.1 to 325.4, 46.3    289.3 to 328.9, 39.6
+                       (169.4 to 211.2)        (169.5 to 207.9)
+   command      768    294.9 to 298.9, 4.0     299.5 to 303.8, 4.3
+                       (170.8 to 176.3)        (176.6 to 182.0)
+   output       653    265.2 to 285.3, 20.1    274.1 to 292.3, 18.2
+                       (164.2 to 181.1)        (171.9 to 183.9)
+   refinement   1,021  287.4 to 310.1, 22.7    290.4 to 309.8, 19.4
+                       (168.1 to 183.0)        (171.7 to 182.5)
+   ungated      1,114  284.4 to 289.2, 4.8     288.6 to 294.6, 6.0
+                       (176.2 to 182.3)        (171.8 to 177.6)
+   SRAM clock   12     247.3 to 294.5, 47.2    259.0 to 301.9, 42.9
+                       (157.0 to 195.3)        (160.8 to 199.7)
+   all sinks    16,476 247.3 to 325.4, 78.1    259.0 to 328.9, 69.9
+                       (157.0 to 211.2)        (160.8 to 207.9)
+   ============ ====== ======================= =======================
+
+The port registers lie within -23.8 to +31.1 ps of their mean arrival of
+272.0 ps at SS in the 1.125 GHz layout (window 44.4 ps), and within -14.6 to
++13.4 ps of 271.9 ps in the 1.25 GHz layout (window 40 ps). The clk_mgmt
+port registers lie within 2.9 ps of each other in both. Both layouts keep
+insertion within 350 ps and skew within 80 ps, the 1.125 GHz one with
+1.9 ps to spare on all sinks at SS.

@@ -718,3 +718,119 @@ of 50% to 54% in the kept outline, and the layout must route with no
 overflow. The M9 straps and the IR feed points are those of 1.1; the macro
 placement, the grid below M9 and the clock trunk may change inside the
 outline.
+
+13 Spare cells for metal-only changes
+=====================================
+
+The chip tapes out with eight instances of one hand-off, 1.1 at 1.125 GHz or
+the grade of section 12 at 1.25 GHz. A fix that comes after the chip's base
+layers are committed can then be made only in metal, which needs unused cells
+already in the block. Release 1.3 lays out both hand-offs again with spare
+cells, as two layouts of the RTL of 1.1: ``GRADE=spare`` at 888.9 ps
+(sign-off configuration ``merbabu_ske_spare``, the limits of the 1.125 GHz
+block) and ``GRADE=1g25_spare`` at 800 ps (``merbabu_ske_1g25_spare``, the
+limits of the grade). The function, the RTL, the bench, the limits, the
+ports, pin shapes, pin order, outline and M9 straps are those of 1.1; each
+sign-off holds ports, pins, pin order and outline to the 1.1 layout's final
+DEF, and the own feed-point check holds the M9 straps and IR feed points.
+
+13.1 Where the spares enter the flow
+------------------------------------
+
+The spare stage (``flow/spare.tcl``) runs inside the placement stage, after
+global placement and before the scan chains are stitched by location and
+before the clock tree. The ties are then routed with every other net, and
+the tree, the repairs, the closure figures and the views are measured on the
+final layouts. Spares are not put into the routed databases of 1.1 and 1.2,
+because an incremental route on a routed database also moves neighbouring
+wires and the clock trunks, so the signed-off timing and trunk figures of
+those layouts would not carry over.
+
+13.2 Content
+------------
+
+A group is 14 RVT cells in one row, 5.454 um wide: twelve gates, one plain
+flip-flop and one tie cell.
+
+.. table:: Cells of one spare group, in row order
+
+   ============= ===== ===============================================
+   cell          count use
+   ============= ===== ===============================================
+   DFFHQNx1      1     a new register
+   XOR2x2        1     comparison, parity, sign
+   AOI22x1       1     two-way select or AND-OR term
+   NAND2x1       2     general logic
+   INVx1         2     polarity
+   TIELOx1       1     tie of every input of the group
+   NOR2x1        2     general logic
+   OAI22x1       1     OR-AND term
+   AND3x1        1     three-input enable, as the ECO's ``clear``
+   OR3x1         1     three-input term
+   BUFx2         1     a repeater or a delay
+   ============= ===== ===============================================
+
+Every input of the group, the flip-flop's clock and data included, is on the
+group's own TIELO (``spare_NN_tie``, net ``spare_NN_lo``), and every output
+is open. The gates are dont_touch, so that repair leaves them alone; the
+flip-flop is left free, because a dont_touch flip-flop stops the tree
+builder. No spare cell is one that the flow holds as do-not-use. Instances
+are named ``spare_NN_II_cell``; the spare flip-flops are on no scan chain
+and are not clk_smp flip-flops, so the scan, gating, size and layout figures
+leave every ``spare_*`` cell out by name and say so. The spares drive
+nothing, so the equivalence proofs and the bench have nothing to compare in
+them.
+
+13.3 Sizing and placement
+-------------------------
+
+The groups are sized from the one change that the block has had: the
+saturation ECO of section 11 took 68 gates at the 48 gain and phase
+registers, 34 at the 24 registers of each polarization. A metal-only change
+of that size must find its gates within about 40 um of the registers that it
+changes, so the own spare figure counts, for each polarization, the spare
+gates (the flip-flop and the tie left out) within 40 um of the centroid of
+that polarization's 24 registers, against 34.
+
+The stage lays a grid of 30 um (``SPARE_PITCH``) over the core, centred on
+it, 10 by 5 points. Each point takes one group on the nearest run of free
+sites of one row within 10 um of it (``SPARE_REACH``); a point with no such
+run gets none. Macros with their halos, placement blockages, the channels of
+the signal pins and the fixed tap cells are found by query and kept clear,
+and each group placed becomes a keep-out for the next. Groups are FIRM, so
+that legalization places the logic around them. With the macros of section 7,
+44 of the 50 points take a group, 616 cells; the six points that fall in
+the capture macros take none.
+
+Section 7.2 places each polarization's imbalance estimator between its two
+tributary columns, about 155 um from the other's. In both spare layouts the
+placer puts the gain and phase registers of the two corrections close
+together instead, their centroids 10 to 13 um apart in the bank band, so the
+groups near one polarization serve the other as well (section 13.5).
+
+13.4 What a metal-only change may touch
+---------------------------------------
+
+A metal-only change cuts a spare's input from its tie and reaches the spare
+pins on M1 and above, within the signal layers M1 to M7. The base layers,
+every cell's place and every cell's master stay unchanged, and the M8 and M9
+grid and the pins with it stay as they are. A change that needs a new
+register connects a spare flip-flop's CLK to the nearest gated clock net of
+its region, which adds one sink to that net. Its arrival must be timed
+against the region's registers, with the 8 ps hold uncertainty of section 5,
+and the net's slew checked with the added load; a flip-flop that feeds a
+port register adds to the port-register window of the region as well.
+
+13.5 Acceptance
+---------------
+
+Both spare layouts pass the sign-off with their configurations, and the
+project's own checks on each: layout check, feed points, design figures,
+clock report per region (insertion at most 350 ps, skew at most 80 ps, port
+registers within the window), equivalence of the placed netlist to the RTL
+of 1.1, scan shift through every chain, four-state reset on the routed
+netlist, the chip route trial on its abstract, and the spare figure of the
+final DEF. The spare figure (``scripts/spare_figure.tcl``) is seen to fail
+on a copy of the 1.125 GHz layout without the groups nearest the X
+registers (``make spare-figure-case``). On the 1.25 GHz layout the same
+removal fails both polarizations, because their groups are shared.
