@@ -47,3 +47,35 @@ merbabu_ske_1g25,setup_slack_ns,0.029193
 merbabu_ske_1g25,synth_cells,71720
 merbabu_ske_1g25,timed_endpoints,72836
 merbabu_ske_1g25,wire_length_um,698303
+merbabu_ske_1g25_spare,bench_coef_latency_cycles,465
+merbabu_ske_1g25_spare,bench_cycles_per_burst,1024
+merbabu_ske_1g25_spare,cell_area_um2,13032.8
+merbabu_ske_1g25_spare,core_area_um2,47220.9
+merbabu_ske_1g25_spare,die_area_um2,49231.1
+merbabu_ske_1g25_spare,die_aspect_ratio,1.97333
+merbabu_ske_1g25_spare,excepted_endpoints,210
+merbabu_ske_1g25_spare,exceptions,15
+merbabu_ske_1g25_spare,hold_slack_ns,0.009046
+merbabu_ske_1g25_spare,max_delays_ns,0.8
+merbabu_ske_1g25_spare,period_ns,0.8
+merbabu_ske_1g25_spare,power_mw,50.0964
+merbabu_ske_1g25_spare,setup_slack_ns,0.028308
+merbabu_ske_1g25_spare,synth_cells,71720
+merbabu_ske_1g25_spare,timed_endpoints,72836
+merbabu_ske_1g25_spare,wire_length_um,702106
+merbabu_ske_spare,bench_coef_latency_cycles,465
+merbabu_ske_spare,bench_cycles_per_burst,1024
+merbabu_ske_spare,cell_area_um2,12932
+merbabu_ske_spare,core_area_um2,47220.9
+merbabu_ske_spare,die_area_um2,49231.1
+merbabu_ske_spare,die_aspect_ratio,1.97333
+merbabu_ske_spare,excepted_endpoints,210
+merbabu_ske_spare,exceptions,15
+merbabu_ske_spare,hold_slack_ns,0.009005
+merbabu_ske_spare,max_delays_ns,0.8889
+merbabu_ske_spare,period_ns,0.8889
+merbabu_ske_spare,power_mw,46.1887
+merbabu_ske_spare,setup_slack_ns,0.021799
+merbabu_ske_spare,synth_cells,70051
+merbabu_ske_spare,timed_endpoints,72836
+merbabu_ske_spare,wire_length_um,696661
