@@ -43,6 +43,15 @@ instances.
    r16 5a6ce1b 1g25 GDS, views PASS  84,370       +23.1  0.0   +9.2  0        0     12,896    ``r15_grade_layout``
    r17 5a6ce1b 1g25 sign-off, PASS   84,370       +29.2  0.0   +8.9  0        0     12,896    ``r17_grade_signoff``
    r18 9d1644d release 1.2, PASS     84,370       +29.2  0.0   +8.9  0        0     12,896    ``r18_release_12``
+   r19 71315d5 spare GDS             n/a          +14.5  0.0   +8.7  n/a      n/a   n/a       ``r19_spare_layouts``
+   r19 71315d5 1g25_spare GDS        n/a          +11.9  0.0   +9.4  n/a      n/a   n/a       ``r19_spare_layouts``
+   r20 c0fe274 spare, views FAIL     n/a          +31.0  0.0   +9.7  n/a      0     n/a       ``r20_spare_closure``
+   r20 c0fe274 1g25_spare views FAIL n/a          +20.1  0.0   +9.2  n/a      0     n/a       ``r20_spare_closure``
+   r20 9488217 spare sign-off, PASS  83,778       +21.8  0.0   +9.0  n/a      0     n/a       ``r20_spare_closure``
+   r20 9488217 1g25_spare views FAIL n/a          +19.1  0.0   +9.3  n/a      0     n/a       ``r20_spare_closure``
+   r20 84bf989 spare, views PASS     82,961       +16.3  0.0   +9.3  0        0     12,841    ``r20_spare_closure``
+   r20 84bf989 1g25_spare views PASS 85,446       +23.3  0.0   +9.4  0        0     12,968    ``r20_spare_closure``
+   r21 bfa5c00 1g25_spare sign-off   85,446       +28.3  0.0   +9.0  0        0     12,968    ``r21_spare_signoff``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
@@ -52,6 +61,11 @@ need of that layout at the grade's period, in the layout tool's session of
 and r16 give the layout tool's own figures, r17 and r18 the sign-off's. The
 row of run r18 gives the grade; its two 1.125 GHz layouts, signed off in the
 same run, have the figures of run r13.
+Rows r19 to r21 are the two layouts with spare cells of release 1.3,
+``spare`` at 888.9 ps and ``1g25_spare`` at 800 ps. Runs r19 and r20 give
+the layout tool's own figures, except the second ``spare`` row of r20, which
+is its sign-off with ``--record``, and r21 the sign-off's. Their placed cells
+leave the 616 spare cells out, but in the sign-off's figure of run r20.
 The row of run r12 gives its release layout, which passed. Its ECO sign-off
 stopped before the timing checks (``r12_release_11``). The row of run r13
 gives its ECO layout, the hand-off of release 1.1; its release layout, signed
