@@ -535,7 +535,9 @@ and for the ECO, and every own check of both passed (run r13). Release 1.2
 adds the 1.25 GHz grade (section 10); from a clean checkout of 9d1644d the
 same command gave SIGNOFF PASS for all three layouts, and every own check of
 each passed (run r18). Release 1.3 replaces both hand-offs with layouts that
-hold spare cells (section 11); its views are under ``views/`` and
+hold spare cells (section 11), and from a clean checkout of 6af97d9 the same
+command gave SIGNOFF PASS for all four layouts with every own check passed
+(run r22); its views are under ``views/`` and
 ``views/1g25/``, and those of 1.1 and 1.2 stand at their release commits.
 Each release and what changed in it are listed below.
 
@@ -555,8 +557,8 @@ Each release and what changed in it are listed below.
    1.2     9d1644d 1.25 GHz grade beside the 1.1 layout,     the faster receiver's front-end delivers the
                    on its footprint (section 10); 1.0.1 and  tap at 1.25 GHz, and its chip keeps the first
                    1.1 unchanged                             chip's floorplan
-   1.3     (run    both hand-offs laid out again with spare  a fix after the chip's base layers are
-           r22)    cells on the 1.1 footprint (section 11);  committed can be made only in metal, which
+   1.3     6af97d9 both hand-offs laid out again with spare  a fix after the chip's base layers are
+                   cells on the 1.1 footprint (section 11);  committed can be made only in metal, which
                    1.0.1 and 1.1 unchanged                   needs unused cells in the block
    ======= ======= ========================================= =============================================
 

@@ -52,7 +52,7 @@ instances.
    r20 84bf989 spare, views PASS     82,961       +16.3  0.0   +9.3  0        0     12,841    ``r20_spare_closure``
    r20 84bf989 1g25_spare views PASS 85,446       +23.3  0.0   +9.4  0        0     12,968    ``r20_spare_closure``
    r21 bfa5c00 1g25_spare sign-off   85,446       +28.3  0.0   +9.0  0        0     12,968    ``r21_spare_signoff``
-   r22 6af97d9 release 1.3, spare    82,961       +21.8  0.0   +8.9  0        0     12,841    ``r22_release_13``
+   r22 6af97d9 release 1.3, PASS     82,961       +21.8  0.0   +8.9  0        0     12,841    ``r22_release_13``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
@@ -66,8 +66,9 @@ Rows r19 to r22 are the two layouts with spare cells of release 1.3,
 ``spare`` at 888.9 ps and ``1g25_spare`` at 800 ps. Runs r19 and r20 give
 the layout tool's own figures, except the second ``spare`` row of r20, which
 is its sign-off with ``--record``, and r21 and r22 the sign-off's. The
-row of run r22 gives the 1.125 GHz spare layout; its release and ECO
-layouts, signed off in the same run, have the figures of runs r10 and r13. Their placed cells
+row of run r22 gives the 1.125 GHz spare layout; its 1.25 GHz spare layout
+has the figures of run r21, and its release and ECO layouts those of runs
+r10 and r13. Their placed cells
 leave the 616 spare cells out, but in the sign-off's figure of run r20.
 The row of run r12 gives its release layout, which passed. Its ECO sign-off
 stopped before the timing checks (``r12_release_11``). The row of run r13

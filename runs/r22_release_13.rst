@@ -9,15 +9,17 @@ r22: release 1.3, clean-checkout sign-off of four layouts
 
 Run r22 is release 1.3 at commit 6af97d9, made from a fresh clone with an
 empty ``build/`` by ``make signoff SIGNOFF_FLAGS=--release`` (sign-off
-command 1.6d, ``-j 8``). It started at 17:15:03 UTC on 2026-12-24.
-At the time of this record the release, ECO and 1.125 GHz spare
-configurations had ended, and the 1.25 GHz spare sign-off was running.
+command 1.6d, ``-j 8``). It ran from 17:15:03 to 21:00:26 UTC on
+2026-12-24, 13,523 s, and make returned 0. All four sign-off configurations
+ended with SIGNOFF PASS, and every view check and own check of each layout
+passed. Every figure below comes from this run unless it names another.
 
 .. code-block:: text
 
    SIGNOFF PASS merbabu_ske: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS merbabu_ske-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS merbabu_ske_spare: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS merbabu_ske_1g25_spare: 30 passed; not applicable: lock, antenna, levels, faults
 
 The lock check had nothing to compare in the clone's folder, which lies
 outside the project's workspace, and is not applicable in every
@@ -94,11 +96,32 @@ the spare layout from ``product[7][5][7]`` to ``chunk_cross[7][13]`` inside
 the same accumulator. The worst hold paths at FF are scan shift paths, in
 the X accumulator for 1.1 and between ``u_coefgen.coef_taps[99]`` and
 ``taps_waiting[45]`` for the spare layout. The RTL check rests 124 of 53,624
-compare points on random cycles. The view check passed 42 of 42.
+compare points on random cycles. ``make spare-checks`` passed every step:
+view check 42 of 42, layout check 15 of 15, feed points 2 of 2, design
+figures 5 of 5, clock report 20 of 20, the placed netlist equal to the RTL
+of 1.1, scan shift 32 of 32, four-state 9 and 9, the chip route trial on
+its abstract (0 items failed) and the spare figure 11 of 11.
 
 1.25 GHz layout with spare cells (1.25 GHz hand-off)
 ====================================================
 
-Its sign-off was running when this record was written. Its layout equals
-that of run r21 byte for byte, which passed the whole sign-off (30 passed)
-and every own check.
+Rebuilt 5 of 5 (``views/1g25/``), frozen 4 of 4, record 18 of 18 against
+run r21, and every other check with the figures of run r21: setup +28.3 ps
+at SS, hold +9.0 ps at FF, clock skew 48.4 ps, port skew 17.7 ps, power
+50.1 mW. Its comparison with the 1.2 grade stands in run r21; a slack-only
+sign-off of the rebuilt 1.2 grade in the working tree gave its worst setup
+path at SS (+29.2 ps) in the Y accumulator, ``square_i[4][2]`` to
+``chunk_power_i[13]``, and its worst hold path at FF (+8.9 ps) on a scan
+shift path between ``u_coefgen.coef_taps[215]`` and ``coef_taps[191]``, as
+in run r17. The RTL check rests 166 of 53,624 compare points on random
+cycles. ``make 1g25_spare-checks`` passed the same steps as the 1.125 GHz
+layout's, the spare figure 11 of 11.
+
+Not run
+=======
+
+``make signoff`` runs neither the bench patches' simulator runs nor the view
+tests on spoiled views nor the spare figure's failing case; those passed in
+the working tree (``make spare-views-test``, ``make 1g25_spare-views-test``
+and ``make spare-figure-case``, run r20) and in CI at 6af97d9 (1,196 s,
+empty HOME).
