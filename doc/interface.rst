@@ -281,8 +281,8 @@ Registers are 32 bits wide, in the clk_smp domain, at addresses 0x00 to
    ======= ================ ====== ============ ==================================================
    address name             access reset        content
    ======= ================ ====== ============ ==================================================
-   0x00    ID               R      0x534B4501   block identifier
-   0x01    CONTROL          R/W    0x00000002   [0] enable, [1] telemetry enable
+   0x00    ID               R      0x534B4502   block identifier (section 5.1)
+   0x01    CONTROL          R/W    0x00000002   [0] enable, [1] telemetry enable, [2] hold
    0x02    LEAD             R/W    8            [7:0]; a value below 4 is stored as 4
    0x03    STATUS           R      0            [0] burst in progress, [1] half of the last burst,
                                                 [2] telemetry record pending
@@ -303,6 +303,35 @@ The result registers (0x04, 0x07 to 0x13) change together within ten cycles
 after the cycle in which ``coef_valid`` is high. While a telemetry record is
 being written into the output queue they wait for its end, so a record and the
 registers never disagree.
+
+5.1 Coefficient hold
+--------------------
+
+``CONTROL`` bit 2 (hold) lets the front-end keep the coefficient set that it
+last received while the switch schedule is characterized. Hold acts only
+after a set has been delivered since the last reset of the clk_smp domain,
+so the front-end never receives the reset values of the coefficient outputs
+with ``coef_valid``. While hold acts, a burst still ends with ``coef_valid``
+high in its cycle ``P + L``, but ``coef_delay``, ``coef_taps``, ``coef_gain``
+and ``coef_phase`` keep their values. Everything else behaves as with hold at
+0: ``STATUS``, ``BURST_COUNT``, ``LAST_LATENCY``, the result registers and
+the telemetry record carry the burst's own results. A withheld set is never
+delivered later, and the first burst delivered after hold is cleared brings
+its own set.
+
+The coefficient outputs take a burst's set at the rising edge that starts
+its cycle ``P + L``, together with the rise of ``coef_valid``, and the value
+of hold in cycle ``P + L - 2`` decides whether they do. A write of
+``CONTROL`` takes effect at a rising edge of clk_smp, from which a read
+returns the new value. A write that takes effect at the edge that starts
+cycle ``P + L - 2`` or earlier therefore decides that burst, and one that
+takes effect at the edge that starts cycle ``P + L - 1`` or later decides the
+next burst only. A set counts as delivered from the edge that ends its cycle
+``P + L``.
+
+The ``ID`` register tells the releases apart. Release 1.4 reads
+0x534B4502 and has the hold bit. Releases up to 1.3 read 0x534B4501, keep
+``CONTROL`` bit 2 at 0 whatever is written, and read it as 0.
 
 6 Packets
 =========
@@ -402,6 +431,13 @@ the output stream.
    output queue full at ``coef_valid``                  record pending; replaced and counted by a newer one
    register read or write during a burst                performed at once; result registers change only at
                                                         ``coef_valid``
+   ``CONTROL`` write taking effect at the edge that     decides that burst: with hold written 1 the outputs
+   starts cycle ``P + L - 2`` of a burst                keep their set, with hold written 0 they take the
+                                                        burst's set
+   ``CONTROL`` write taking effect at the edge that     too late for that burst, which follows the old value
+   starts cycle ``P + L - 1`` of a burst                of hold; the write decides the next burst
+   hold written 1 before the first delivery after a     no effect on that delivery, which brings its set;
+   clk_smp reset                                        hold acts from the next burst on
    two packets on the input stream                      executed in order, one at a time
    ==================================================== =========================================================
 
@@ -423,6 +459,7 @@ enable registers and latches, the FIFO clear and its handshake.
    registers, counters, capture half     to reset values                                 kept
    burst in progress                     abandoned, no ``coef_valid``                    continues, coefficients delivered
    coefficient outputs                   0, ``coef_valid`` low                           kept
+   hold (``CONTROL`` bit 2)              0, and no set counts as delivered                kept, and a delivered set still counts
    memories                              kept; a burst's capture and scores are partial  kept
    command in execution                  abandoned, no response                          abandoned, no response
    pending telemetry record              dropped, not counted                            dropped and counted
