@@ -155,6 +155,7 @@ include eco/layout.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/spare_figure.mk
+include flow/held_slew.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Run as: openroad -exit -no_init scripts/spare_figure.tcl with SKE_DEF set to
-# a placed or final DEF with spare groups (flow/spare.tcl). Prints FIGURE and
-# PASS/FAIL lines and ends with "N passed, N failed"; exits 1 on any failure.
+# a placed or final DEF with spare groups (flow/spare.tcl), before or after a
+# metal-only change. Prints FIGURE, USED and PASS/FAIL lines and ends with
+# "N passed, N failed"; exits 1 on any failure.
 # SPARE_DISTANCE_LIMIT overrides the largest allowed distance of a cell from
 # its nearest group (um).
 
@@ -186,10 +187,88 @@ if {$group_parsed} {
 }
 
 # ------------------------------------------------------------------------------
+# Used and free spares
+# ------------------------------------------------------------------------------
+
+# A spare is used when its output drives a net of a metal-only change, which
+# flow/metal.tcl names metal_*. Every other spare is free.
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_used {inst} {
+    set iterm [output_term $inst]
+    return [expr {$iterm ne "" && [$iterm getNet] ne "NULL" && [string match metal_* [clean_name [$iterm getNet]]]}]
+}
+
+set used {}
+set free {}
+set used_count [dict create]
+set free_count [dict create]
+foreach group $groups {
+    dict set used_count $group 0
+    dict set free_count $group 0
+    foreach inst $members($group) {
+        if {[string match TIELO* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[is_used $inst]} {
+            lappend used $inst
+            dict incr used_count $group
+            dict incr used_count [cell_type $inst]
+        } else {
+            lappend free $inst
+            dict incr free_count $group
+            dict incr free_count [cell_type $inst]
+        }
+    }
+}
+puts "FIGURE spare_cells_used [llength $used]"
+puts "FIGURE spare_cells_free [llength $free]"
+foreach type [lsort [dict keys $type_count]] {
+    if {![string match TIELO* $type]} {
+        puts "FIGURE spare_cells_used_$type [expr {[dict exists $used_count $type] ? [dict get $used_count $type] : 0}]"
+        puts "FIGURE spare_cells_free_$type [expr {[dict exists $free_count $type] ? [dict get $free_count $type] : 0}]"
+    }
+}
+foreach group $groups {
+    puts "FIGURE ${group}_used_free [dict get $used_count $group] [dict get $free_count $group]"
+}
+foreach inst $used {
+    puts [format "USED %-24s %-10s %s" [clean_name $inst] [cell_type $inst] [clean_name [[output_term $inst] getNet]]]
+}
+
+# ------------------------------------------------------------------------------
 # Ties and open outputs
 # ------------------------------------------------------------------------------
 
-# Every input counts, the flip-flop's CLK (USE CLOCK) included.
+# The instances that drive an input's net
+proc drivers {iterm} {
+    set net [$iterm getNet]
+    set found {}
+    if {$net ne "NULL"} {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend found [$term getInst]
+            }
+        }
+    }
+    return $found
+}
+
+proc signal_terms {inst} {
+    return [lmap iterm [$inst getITerms] {
+        expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}
+    }]
+}
+
+# Every input of a free spare counts, the flip-flop's CLK (USE CLOCK)
+# included.
 set inputs 0
 set untied {}
 set outputs 0
@@ -218,46 +297,105 @@ foreach group $groups {
     if {[llength $faults] > 0} {
         lappend tie_faults "$group: [join $faults {, }]"
     }
-    foreach inst $members($group) {
-        set is_tie [string match TIELO* [[$inst getMaster] getName]]
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} {
-                continue
+    set group_tied($group) $tied
+}
+foreach inst $free {
+    regexp {^(spare_\d+)_} [clean_name $inst] -> group
+    foreach iterm [signal_terms $inst] {
+        set mterm [$iterm getMTerm]
+        set pin "[clean_name $inst]/[$mterm getName]"
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+            if {!$group_tied($group) || [lmap driver [drivers $iterm] {clean_name $driver}] ne [list ${group}_tie]} {
+                lappend untied $pin
             }
-            set pin "[clean_name $inst]/[$mterm getName]"
-            set net [$iterm getNet]
-            if {[$mterm getIoType] eq "INPUT"} {
-                incr inputs
-                set drivers {}
-                if {$net ne "NULL"} {
-                    foreach term [$net getITerms] {
-                        if {[$term isOutputSignal]} {
-                            lappend drivers [clean_name [$term getInst]]
-                        }
-                    }
-                }
-                if {!$tied || $drivers ne [list ${group}_tie]} {
-                    lappend untied $pin
-                }
-            } elseif {[$mterm getIoType] eq "OUTPUT" && !$is_tie} {
-                incr outputs
-                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-                    lappend driving "$pin on [clean_name $net]"
-                }
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                lappend driving "$pin on [clean_name $net]"
             }
         }
     }
 }
 judge spare_inputs_tied [expr {$inputs > 0 && [llength $untied] == 0}] \
-    "[expr {$inputs - [llength $untied]}] of $inputs spare inputs on their group's TIELO\
+    "[expr {$inputs - [llength $untied]}] of $inputs free spare inputs on their group's TIELO\
     [join [lrange $untied 0 3]]"
 judge spare_outputs_open [expr {$outputs > 0 && [llength $driving] == 0}] \
-    "[expr {$outputs - [llength $driving]}] of $outputs spare gate and flip-flop outputs open\
+    "[expr {$outputs - [llength $driving]}] of $outputs free spare gate and flip-flop outputs open\
     [join [lrange $driving 0 3] {; }]"
 judge spare_tie_nets [expr {[llength $groups] > 0 && [llength $tie_faults] == 0}] \
     "[expr {[llength $groups] - [llength $tie_faults]}] of [llength $groups] tie nets hold their own\
     group's pins alone [join [lrange $tie_faults 0 3] {; }]"
+
+# ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+
+# A used input may stay on its group's tie only where 0 does not control the
+# gate, and an AOI22 pair only as a whole. Every other input, the
+# flip-flop's CLK and D included, must leave the tie.
+set tie_allowed [dict create OR3x1 {A B C} NOR2x1 {A B} XOR2x2 {A B} AOI22x1 {{A1 A2} {B1 B2}}]
+
+set used_inputs 0
+set used_faults {}
+set unloaded {}
+foreach inst $used {
+    regexp {^(spare_\d+)_} [clean_name $inst] -> group
+    set type [cell_type $inst]
+    set on_tie {}
+    set signals 0
+    foreach iterm [signal_terms $inst] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        incr used_inputs
+        set name [[$iterm getMTerm] getName]
+        set source [drivers $iterm]
+        if {[lmap driver $source {clean_name $driver}] eq [list ${group}_tie]} {
+            lappend on_tie $name
+        } elseif {[llength $source] != 1} {
+            lappend used_faults "[clean_name $inst]/$name has [llength $source] drivers"
+        } elseif {[string match TIE* [[[lindex $source 0] getMaster] getName]]} {
+            lappend used_faults "[clean_name $inst]/$name on [clean_name [lindex $source 0]]"
+        } else {
+            incr signals
+        }
+    }
+    set allowed {}
+    if {[dict exists $tie_allowed $type]} {
+        foreach pins [dict get $tie_allowed $type] {
+            if {[llength [lmap pin $pins {expr {$pin in $on_tie ? [continue] : $pin}}]] == 0} {
+                lappend allowed {*}$pins
+            }
+        }
+    }
+    foreach pin $on_tie {
+        if {$pin ni $allowed} {
+            lappend used_faults "[clean_name $inst]/$pin on the tie ($type)"
+        }
+    }
+    if {$signals == 0} {
+        lappend used_faults "[clean_name $inst] has no input off the tie"
+    }
+
+    set net [[output_term $inst] getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        lappend unloaded "[clean_name $inst] on [clean_name $net]"
+    }
+}
+judge spare_used_inputs [expr {[llength $used_faults] == 0}] \
+    "[llength $used] used spares with $used_inputs inputs, [llength $used_faults] input faults\
+    [join [lrange $used_faults 0 3] {; }]"
+judge spare_used_outputs [expr {[llength $unloaded] == 0}] \
+    "[expr {[llength $used] - [llength $unloaded]}] of [llength $used] used spare outputs drive a load\
+    [join [lrange $unloaded 0 3] {; }]"
 
 # ------------------------------------------------------------------------------
 # Spare gates at the correction registers
@@ -275,12 +413,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Used gates are taken, so only the free ones count.
 set gates {}
-foreach group $groups {
-    foreach inst $members($group) {
-        if {![regexp {^(DFF|TIE)} [cell_type $inst]]} {
-            lappend gates $inst
-        }
+foreach inst $free {
+    if {![regexp {^DFF} [cell_type $inst]]} {
+        lappend gates $inst
     }
 }
 
@@ -312,7 +449,7 @@ foreach {copy polarization} {0 x 1 y} {
     puts [format "FIGURE register_centroid_%s %.3f %.3f" $polarization [um $x] [um $y]]
     puts "FIGURE spare_gates_$polarization $near"
     judge spare_gates_$polarization [expr {$near >= $gate_minimum}] \
-        [format "%d spare gates within %.0f um of (%.3f, %.3f) (at least %d)" \
+        [format "%d free spare gates within %.0f um of (%.3f, %.3f) (at least %d)" \
             $near $gate_radius [um $x] [um $y] $gate_minimum]
 }
 
