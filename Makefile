@@ -156,6 +156,7 @@ include flow/grade.mk
 include flow/spare.mk
 include flow/spare_figure.mk
 include flow/held_slew.mk
+include eco/metal.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures
