@@ -1,5 +1,5 @@
 // ============================================================================
-// fourstate_tb.sv : known control outputs after reset from X
+// fourstate_tb.sv : known outputs and registers after reset from X
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -16,6 +16,11 @@ module fourstate_tb;
   localparam int  RESET_CYCLES   = 8;
   localparam int  CHECK_CYCLES   = 400;
   localparam int  REPORT_LIMIT   = 4;
+
+  localparam logic [7:0]  OP_READ_REG    = 8'h02;
+  localparam logic [31:0] CONTROL_RESET  = 32'h0000_0002;
+  localparam logic [31:0] ID_RELEASE_1_3 = 32'h534B_4501;
+  localparam logic [31:0] ID_RELEASE_1_4 = 32'h534B_4502;
 
   // ==========================================================================
   // Clocks and the design
@@ -152,6 +157,116 @@ module fourstate_tb;
   end
 
   // ==========================================================================
+  // Register reads
+  // ==========================================================================
+
+  typedef enum int { READ_CONTROL, READ_ID, READS } read_t;
+
+  string       read_names [READS] = '{"control_read", "id_read"};
+  logic [15:0] addresses  [READS] = '{16'h0001, 16'h0000};
+
+  logic [32:0] responses     [READS][$];
+  int          response_cycle[READS];
+  int          read_errors   [READS];
+  int          responses_done = 0;
+  realtime     released_at;
+
+  function automatic logic [7:0] tag_of(read_t read);
+    return 8'hA0 + read;
+  endfunction
+
+  function automatic void read_failed(read_t read, string what);
+    if (read_errors[read] < REPORT_LIMIT) begin
+      $display("CHECK FAILED %s %s", read_names[read], what);
+    end
+    read_errors[read]++;
+  endfunction
+
+  // Called at a falling edge. The word moves at the next rising edge at which
+  // pkt_in_ready is high, and pkt_in_ready changes only at rising edges.
+  task automatic send_word(logic [31:0] data, bit last);
+    pkt_in_data  = data;
+    pkt_in_last  = last;
+    pkt_in_valid = 1'b1;
+    while (pkt_in_ready !== 1'b1) @(negedge clk_mgmt);
+    @(negedge clk_mgmt);
+    pkt_in_valid = 1'b0;
+  endtask
+
+  task automatic send_reads();
+    for (int read = 0; read < READS; read++) begin
+      send_word({OP_READ_REG, tag_of(read_t'(read)), addresses[read]}, 1'b0);
+      send_word(32'd1, 1'b1);
+    end
+  endtask
+
+  // A response ends at its last word, or at a word whose last bit is unknown.
+  // Any word after both responses fails the last read.
+  always @(negedge clk_mgmt) begin
+    if (checking && pkt_out_valid === 1'b1 && pkt_out_ready) begin
+      if (responses_done < READS) begin
+        responses[responses_done].push_back({pkt_out_last, pkt_out_data});
+        if (pkt_out_last !== 1'b0) begin
+          response_cycle[responses_done] = int'(($realtime - released_at) / MGMT_PERIOD_NS);
+          responses_done++;
+        end
+      end else begin
+        read_failed(READ_ID, $sformatf("pkt_out_data = %h after the responses at %0t",
+                                       pkt_out_data, $realtime));
+      end
+    end
+  end
+
+  // Header, count word and value of one response
+  function automatic void check_read(read_t read);
+    logic [32:0] header = {1'b0, OP_READ_REG | 8'h80, tag_of(read), 8'h00, 8'h01};
+    logic [31:0] value;
+
+    if (responses[read].size() == 0) begin
+      read_failed(read, "no response");
+      return;
+    end
+
+    for (int word = 0; word < responses[read].size(); word++) begin
+      if ($isunknown(responses[read][word])) begin
+        read_failed(read, $sformatf("word %0d = %b_%h has unknown bits", word,
+                                    responses[read][word][32], responses[read][word][31:0]));
+      end
+    end
+    if (responses[read].size() != 2) begin
+      read_failed(read, $sformatf("response of %0d words, expected 2", responses[read].size()));
+      return;
+    end
+    if (responses[read][0] !== header) begin
+      read_failed(read, $sformatf("header %b_%h, expected %b_%h", responses[read][0][32],
+                                  responses[read][0][31:0], header[32], header[31:0]));
+    end
+
+    value = responses[read][1][31:0];
+    case (read)
+      READ_CONTROL:
+        if (value !== CONTROL_RESET) begin
+          read_failed(read, $sformatf("CONTROL = %h, expected %h", value, CONTROL_RESET));
+        end
+      default:
+        if (value !== ID_RELEASE_1_3 && value !== ID_RELEASE_1_4) begin
+          read_failed(read, $sformatf("ID = %h, expected %h or %h", value, ID_RELEASE_1_3, ID_RELEASE_1_4));
+        end
+    endcase
+  endfunction
+
+  function automatic string read_result(read_t read);
+    logic [31:0] value;
+    string       release_name = "";
+
+    if (responses[read].size() < 2) return "no value";
+    value = responses[read][1][31:0];
+    if (read == READ_ID && value === ID_RELEASE_1_3) release_name = " (release 1.3 or earlier)";
+    if (read == READ_ID && value === ID_RELEASE_1_4) release_name = " (release 1.4)";
+    return $sformatf("%h%s in cycle %0d", value, release_name, response_cycle[read]);
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -174,10 +289,16 @@ module fourstate_tb;
     // Both resets are held for the shortest time that the interface allows.
     repeat (RESET_CYCLES) @(posedge clk_mgmt);
     @(negedge clk_mgmt);
-    rst_smp_n  = 1'b1;
-    rst_mgmt_n = 1'b1;
-    checking   = 1'b1;
+    rst_smp_n   = 1'b1;
+    rst_mgmt_n  = 1'b1;
+    checking    = 1'b1;
+    released_at = $realtime;
     $display("resets released at %0t", $realtime);
+
+    // Both reads are offered from the release on, before pkt_in_ready rises.
+    fork
+      send_reads();
+    join_none
 
     for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
       @(negedge clk_mgmt);
@@ -191,6 +312,12 @@ module fourstate_tb;
       $display("%s: %0d samples, %0d failed, %s", names[port], samples[port], errors[port],
                errors[port] == 0 ? "pass" : "FAIL");
       if (errors[port] == 0) passed++; else failed++;
+    end
+    for (int read = 0; read < READS; read++) begin
+      check_read(read_t'(read));
+      $display("%s: %0d samples, %0d failed, %s, %s", read_names[read], responses[read].size(),
+               read_errors[read], read_errors[read] == 0 ? "pass" : "FAIL", read_result(read_t'(read)));
+      if (read_errors[read] == 0) passed++; else failed++;
     end
     $display("pkt_in_ready rose %0d clk_mgmt cycles after the release", ready_cycle);
 
