@@ -40,7 +40,11 @@ equiv_lib_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(f
 # The checker refuses paths through a link and inputs in its working folder.
 # It runs in the real build folder, with its inputs in equiv/ and the
 # synthesis stages in synth/stages below it.
-equiv: $(BUILD)/place/done
+# The netlist proved is the placed one, or EQUIV_NETLIST after EQUIV_STAGE.
+EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN_NAME).v
+EQUIV_STAGE   ?= $(BUILD)/place/done
+
+equiv: $(EQUIV_STAGE)
 	rm -rf $(BUILD)/equiv
 	mkdir -p $(BUILD)/equiv
 	test -f $(BUILD)/synth/stages/hints.lec || { echo "equiv: $(BUILD)/synth/stages is missing"; exit 1; }
@@ -49,7 +53,7 @@ equiv: $(BUILD)/place/done
 	    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(BUILD)/equiv/reference.findings -o $(BUILD)/equiv/reference.v $(RTL_FILES) \
 	    > $(BUILD)/equiv/reference.log 2>&1 || $(call failed,$(BUILD)/equiv/reference.log)
-	python3 tools/drop_outputs.py $(BUILD)/place/$(DESIGN_NAME).v $(BUILD)/equiv/$(DESIGN_NAME).v scan_out
+	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(BUILD)/equiv/$(DESIGN_NAME).v scan_out
 
 	sed -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBRARIES@|$(equiv_lib_list)|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
