@@ -157,6 +157,7 @@ include flow/spare.mk
 include flow/spare_figure.mk
 include flow/held_slew.mk
 include eco/metal.mk
+include tools/metal_equiv.mk
 
 # ------------------------------------------------------------------------------
 # Feed points and pictures

@@ -37,9 +37,14 @@ def main():
                  "expected one of each")
     cell, gate = drivers[0][0], drivers[0][1].strip().lstrip("\\")
 
-    # First input of the gate moved to the register's own output
+    # First input of the gate moved to the register's own output. An input
+    # that already reads that output is passed over, since moving it would
+    # change nothing.
     found = instance(text, gate)
-    pin, net = next((pin, net) for pin, net in re.findall(PIN, found.group(2)) if pin != "Y")
+    inputs = [(pin, net) for pin, net in re.findall(PIN, found.group(2)) if pin != "Y" and net.strip() != output]
+    if not inputs:
+        sys.exit(f"gate {gate} reads only {output}")
+    pin, net = inputs[0]
     changed = found.group(2).replace(f".{pin}({net})", f".{pin}({output})", 1)
     text = f"{text[:found.start(2)]}{changed}{text[found.end(2):]}"
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# cut_points.py : netlist copies with register data pins cut to inputs
+# cut_points.py : netlist copies with register pins cut to inputs
 # ==============================================================================
 
 import re
@@ -9,7 +9,9 @@ import sys
 PORT = "cut_data"
 
 INSTANCE = re.compile(r"^ *(\S+) +\\?(\S+) +\((.*?)\);", re.M | re.S)
-DATA_PIN = re.compile(r"\.D\((\\\S+ |[^()]+)\)")
+
+# Register pin of each kind of compare point
+PINS = {"data": "D", "clock": "CLK"}
 
 
 def cut(source, copy, pattern, count):
@@ -22,23 +24,28 @@ def cut(source, copy, pattern, count):
     if len(headers) != 1:
         sys.exit(f"{source}: {len(headers)} modules, expected one flat module")
 
-    # Registers whose data pin is a point to set aside
-    registers = {}
+    # Register pins that are points to set aside
+    registers, points = {}, []
     for instance in INSTANCE.finditer(text):
         name = instance.group(2)
-        if pattern.fullmatch(f"{name}:data"):
-            registers[name] = instance
-    names = sorted(registers)
-    if len(names) != count:
-        sys.exit(f"{source}: {len(names)} registers match, {count} expected")
+        kinds = [kind for kind in PINS if pattern.fullmatch(f"{name}:{kind}")]
+        if kinds:
+            registers[name] = (instance, kinds)
+            points += [f"{name}:{kind}" for kind in kinds]
+    points.sort()
+    if len(points) != count:
+        sys.exit(f"{source}: {len(points)} register pins match, {count} expected")
 
-    # Each data pin gets its own bit, in name order, so both designs agree.
+    # Each pin gets its own bit, in point order, so both designs agree.
+    bits = {point: index for index, point in enumerate(points)}
     pieces, position = [], 0
-    for index, name in sorted(enumerate(names), key=lambda item: registers[item[1]].start()):
-        instance = registers[name]
-        pins, found = DATA_PIN.subn(f".D({PORT}[{index}])", instance.group(3))
-        if found != 1:
-            sys.exit(f"{source}: register {name} has {found} D pins, expected one")
+    for name, (instance, kinds) in sorted(registers.items(), key=lambda item: item[1][0].start()):
+        pins = instance.group(3)
+        for kind in kinds:
+            pin = PINS[kind]
+            pins, found = re.subn(rf"\.{pin}\((\\\S+ |[^()]+)\)", f".{pin}({PORT}[{bits[f'{name}:{kind}']}])", pins)
+            if found != 1:
+                sys.exit(f"{source}: register {name} has {found} {pin} pins, expected one")
         pieces += [text[position:instance.start(3)], pins]
         position = instance.end(3)
     pieces.append(text[position:])
@@ -52,7 +59,7 @@ def cut(source, copy, pattern, count):
 
     with open(copy, "w") as netlist:
         netlist.write(text)
-    return names
+    return points
 
 
 def main():
@@ -62,10 +69,10 @@ def main():
     pairs = list(zip(sys.argv[3::2], sys.argv[4::2]))
 
     lists = [cut(source, copy, pattern, count) for source, copy in pairs]
-    if any(names != lists[0] for names in lists):
-        sys.exit("the netlists name different registers")
-    for index, name in enumerate(lists[0]):
-        print(f"cut {name}:data to {PORT}[{index}]")
+    if any(points != lists[0] for points in lists):
+        sys.exit("the netlists name different register pins")
+    for index, point in enumerate(lists[0]):
+        print(f"cut {point} to {PORT}[{index}]")
 
 
 if __name__ == "__main__":

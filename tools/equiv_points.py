@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# equiv_points.py : both eqcheck reports of the ECO comparison judged
+# equiv_points.py : eqcheck reports of a netlist comparison judged
 # ==============================================================================
 
 import json
+import os
 import re
 import sys
 
@@ -43,20 +44,25 @@ def line(step, summary):
           f"{', list truncated' if summary['truncated'] else ''}")
 
 
+def cut_points(cut_file, faults):
+    try:
+        with open(cut_file) as file:
+            return sorted(re.findall(r"^cut (\S+) to ", file.read(), re.M))
+    except OSError as error:
+        faults.append(f"{cut_file} cannot be read ({error})")
+        return []
+
+
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: equiv_points.py CUT_LIST REST_REPORT POINTS_REPORT PATTERN COUNT")
-    cut_file, rest_file, points_file = sys.argv[1:4]
-    pattern, count = re.compile(sys.argv[4]), int(sys.argv[5])
+    if len(sys.argv) < 6:
+        sys.exit("usage: equiv_points.py CUT_LIST REST_REPORT POINTS_REPORT[=CUT_LIST].. PATTERN COUNT")
+    cut_file, rest_file = sys.argv[1:3]
+    points_files = [argument.partition("=")[::2] for argument in sys.argv[3:-2]]
+    pattern, count = re.compile(sys.argv[-2]), int(sys.argv[-1])
     faults = []
 
     # Points set aside
-    try:
-        with open(cut_file) as file:
-            aside = sorted(re.findall(r"^cut (\S+) to ", file.read(), re.M))
-    except OSError as error:
-        faults.append(f"{cut_file} cannot be read ({error})")
-        aside = []
+    aside = cut_points(cut_file, faults)
     print(f"aside   {len(aside)} points, cut to inputs in both netlists")
     if len(aside) != count or not all(pattern.fullmatch(point) for point in aside):
         faults.append(f"{len(aside)} points set aside, {count} expected in the pattern")
@@ -75,28 +81,41 @@ def main():
             faults.append("rest: not every compare point was compared")
 
     # The points set aside shown to differ, by a whole trace or by values of
-    # the leaves of their cones. Points that this run leaves undecided are
-    # outside them, and were proved in rest.
-    points = read(points_file, faults)
-    if points:
-        line("points", points)
-        traced = {golden for golden, candidate, whole in points["differences"] if golden == candidate and whole}
-        valued = {golden for golden, _, _ in points["differences"] if golden in points["leaves"]} - traced
-        shown = traced | valued
+    # the leaves of their cones. Points that a run leaves undecided are
+    # outside them, and were proved in rest. A run on copies that have some
+    # of them cut in both netlists answers for the others alone.
+    shown = set()
+    for points_file, run_cut_file in points_files:
+        step = os.path.basename(os.path.dirname(os.path.abspath(points_file)))
+        expected = set(aside)
+        if run_cut_file:
+            run_cut = set(cut_points(run_cut_file, faults))
+            if run_cut - expected or run_cut == expected:
+                faults.append(f"{step}: the {len(run_cut)} points cut must be some of those set aside, not all")
+            expected -= run_cut
+        points = read(points_file, faults)
+        if not points:
+            continue
+        line(step, points)
+        traced = {golden for golden, candidate, whole in points["differences"]
+                  if golden == candidate and whole and golden in expected}
+        valued = {golden for golden, _, _ in points["differences"]
+                  if golden in points["leaves"] and golden in expected} - traced
+        shown |= traced | valued
         print(f"shown   {len(traced)} by a whole trace, {len(valued)} by the values of their leaves")
         for golden, _, _ in points["differences"]:
             print(f"differs {golden}")
         if points["verdict"] != "NOT-EQUIVALENT" or points["exit"] != 1:
-            faults.append(f"points: verdict is {points['verdict']}")
+            faults.append(f"{step}: verdict is {points['verdict']}")
         if points["open"]:
-            faults.append("points: compare points are open")
-        for golden in sorted({golden for golden, _, _ in points["differences"]} - set(aside)):
-            faults.append(f"points: {golden} differs outside the points set aside")
-        missing = sorted(set(aside) - set(shown))
-        if missing:
-            faults.append(f"points: {len(missing)} points set aside are not shown to differ, first {missing[0]}")
+            faults.append(f"{step}: compare points are open")
+        for golden in sorted({golden for golden, _, _ in points["differences"]} - expected):
+            faults.append(f"{step}: {golden} differs outside the points set aside")
         if rest and points["collected"] != rest["collected"]:
-            faults.append("the two runs collected different compare points")
+            faults.append(f"{step} and rest collected different compare points")
+    missing = sorted(set(aside) - shown)
+    if missing:
+        faults.append(f"points: {len(missing)} points set aside are not shown to differ, first {missing[0]}")
 
     for fault in faults:
         print(f"FAIL {fault}")

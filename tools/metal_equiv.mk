@@ -1,0 +1,124 @@
+# ==============================================================================
+# metal_equiv.mk : 1.3 netlist against the metal-only netlist
+# ==============================================================================
+
+METAL_DIFF_DIR      := $(BUILD)/equiv_diff
+METAL_CASE_DIR      := $(BUILD)/equiv_diff_case
+METAL_BASE_NETLIST   = $(METAL_BASE)/final/$(DESIGN_NAME).v
+METAL_NETLIST        = $(BUILD)/patched/$(DESIGN_NAME).v
+METAL_SPARES_USED    = $(BUILD)/patch/spares_used.rpt
+
+# ------------------------------------------------------------------------------
+# Points that the change may alter
+# ------------------------------------------------------------------------------
+
+# Spare flip-flops of the change, by gate name in spares_used.rpt
+METAL_SPARE_GATES   := hold_n delivered_n acting_n
+METAL_SPARE_FLOPS    = $(shell awk -v gates="$(METAL_SPARE_GATES)" \
+                           'BEGIN { split(gates, names); for (i in names) wanted[names[i]] = 1 } \
+                            $$1 in wanted { print $$2 }' $(METAL_SPARES_USED) 2> /dev/null)
+
+metal_space := $(subst ,, )
+metal_join   = $(subst $(metal_space),|,$(strip $(1)))
+
+# The spare flip-flops were tied in release 1.3, so both their clock and their
+# data point differ.
+metal_points_coefficients := u_coefgen\.coef_(delay|taps|gain|phase)\[[0-9]+\]\$$_DFFE_PP_:data
+metal_count_coefficients  := 312
+metal_points_response     := u_command\.rsp_data\[[0-2]\]\$$_DFFE_PP_:data
+metal_count_response      := 3
+metal_points_spares        = ($(call metal_join,$(METAL_SPARE_FLOPS))):(clock|data)
+metal_count_spares        := 6
+
+METAL_DIFF_GROUPS := coefficients response spares
+METAL_DIFF_POINTS  = $(call metal_join,$(foreach group,$(METAL_DIFF_GROUPS),($(metal_points_$(group)))))
+METAL_DIFF_COUNT   = $(shell expr $(metal_count_coefficients) + $(metal_count_response) + $(metal_count_spares))
+
+# $(call metal_others,GROUP): pattern and count of the points outside GROUP
+metal_others       = $(call metal_join,$(foreach group,$(filter-out $(1),$(METAL_DIFF_GROUPS)),($(metal_points_$(group)))))
+metal_others_count = $(shell expr $(METAL_DIFF_COUNT) - $(metal_count_$(1)))
+
+# Register whose data gate the negative case changes
+METAL_CASE_REGISTER := u_command.rsp_data[3]$$_DFFE_PP_
+
+.PHONY: metal-diff metal-diff-case
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# The layouts are never built from here, so a missing input, or a metal
+# layout without its stamp, stops the target.
+define metal_diff_inputs
+	@test -n "$(METAL_BASE)" || { echo "$@: run with GRADE=metal or GRADE=1g25_metal"; exit 1; }
+	@for file in $(METAL_BASE_NETLIST) $(BUILD)/patched/done $(METAL_NETLIST) $(METAL_SPARES_USED); do \
+	    test -f $$file || { echo "$@: $$file is missing, make $(GRADE)-layout builds it"; exit 1; }; \
+	done
+	@test $(words $(METAL_SPARE_FLOPS)) -eq 3 && ! printf '%s\n' $(METAL_SPARE_FLOPS) | grep -qvE '^spare_[0-9]+_00_dffhqnx1$$' \
+	    || { echo "$@: $(METAL_SPARES_USED) names '$(METAL_SPARE_FLOPS)' for $(METAL_SPARE_GATES)"; exit 1; }
+endef
+
+# $(call metal_diff_run,FOLDER,RUN,PATTERN,COUNT): one job on copies of
+# FOLDER/base.v and FOLDER/metal.v below $(BUILD), with the points of PATTERN
+# cut in both, where exit 0 and 1 are verdicts
+define metal_diff_run
+	mkdir -p $(BUILD)/$(1)/$(2)
+	python3 tools/cut_points.py '$(3)' $(4) $(BUILD)/$(1)/base.v $(BUILD)/$(1)/$(2)/base.v \
+	    $(BUILD)/$(1)/metal.v $(BUILD)/$(1)/$(2)/metal.v > $(BUILD)/$(1)/$(2)/cut.txt
+	sed -e "s|@INPUTS@|$(1)/$(2)|g" -e "s|@RESULTS@|$(1)/$(2)|g" tools/metal_diff_job.yaml \
+	    | $(call eco_job,-,$(BUILD)/$(1)/$(2)/job.yaml)
+	root=$$(realpath -e $(BUILD)) && cd $$root && { eqcheck --config $(1)/$(2)/job.yaml > $(1)/$(2)/eqcheck.out 2>&1; \
+	    test $$? -le 1; } || $(call failed,$$root/$(1)/$(2)/eqcheck.out)
+endef
+
+# $(call metal_group_run,FOLDER,GROUP): the run of GROUP, with the other
+# groups cut
+metal_group_run = $(call metal_diff_run,$(1),$(2),$(call metal_others,$(2)),$(call metal_others_count,$(2)))
+
+# $(call metal_diff_steps,FOLDER): every run on FOLDER below $(BUILD).
+#
+# In rest every point that the change may alter is cut, and every other point
+# must be proved equal. A run that finds hundreds of differences stops before
+# it has shown each of them (the 1.125 GHz layout left rsp_data[2] unshown),
+# so the differences are shown group by group, each run with the other
+# groups cut.
+define metal_diff_steps
+	$(call metal_diff_run,$(1),rest,$(METAL_DIFF_POINTS),$(METAL_DIFF_COUNT))
+	$(call metal_group_run,$(1),coefficients)
+	$(call metal_group_run,$(1),response)
+	$(call metal_group_run,$(1),spares)
+	grep -h "Verdict:" $(foreach run,rest $(METAL_DIFF_GROUPS),$(BUILD)/$(1)/$(run)/eqcheck.out)
+endef
+
+# $(call metal_diff_judge,FOLDER): the verdict on every run
+metal_diff_judge = python3 tools/equiv_points.py $(BUILD)/$(1)/rest/cut.txt $(BUILD)/$(1)/rest/report.json \
+                       $(foreach group,$(METAL_DIFF_GROUPS),$(BUILD)/$(1)/$(group)/report.json=$(BUILD)/$(1)/$(group)/cut.txt) \
+                       '$(METAL_DIFF_POINTS)' $(METAL_DIFF_COUNT)
+
+# ------------------------------------------------------------------------------
+# Release 1.3 netlist against the metal netlist
+# ------------------------------------------------------------------------------
+
+metal-diff: metal-diff-case
+	$(metal_diff_inputs)
+	rm -rf $(METAL_DIFF_DIR)
+	mkdir -p $(METAL_DIFF_DIR)
+	cp $(METAL_BASE_NETLIST) $(METAL_DIFF_DIR)/base.v
+	cp $(METAL_NETLIST) $(METAL_DIFF_DIR)/metal.v
+	$(call metal_diff_steps,equiv_diff)
+	$(call metal_diff_judge,equiv_diff) | tee $(METAL_DIFF_DIR)/points.txt
+
+# The case changes the data gate of a response bit that the change leaves
+# alone, so the comparison must fail on that register before the real
+# netlists are judged.
+metal-diff-case:
+	$(metal_diff_inputs)
+	rm -rf $(METAL_CASE_DIR)
+	mkdir -p $(METAL_CASE_DIR)
+	cp $(METAL_BASE_NETLIST) $(METAL_CASE_DIR)/base.v
+	python3 tools/change_gate.py $(METAL_NETLIST) $(METAL_CASE_DIR)/metal.v '$(METAL_CASE_REGISTER)'
+	$(call metal_diff_steps,equiv_diff_case)
+	{ $(call metal_diff_judge,equiv_diff_case); test $$? -eq 1; } > $(METAL_CASE_DIR)/points.txt
+	grep -F 'FAIL rest: $(METAL_CASE_REGISTER):data differs outside the points set aside' $(METAL_CASE_DIR)/points.txt \
+	    || { cat $(METAL_CASE_DIR)/points.txt; exit 1; }
+	@echo "changed-gate case fails on its changed register, as it must"
