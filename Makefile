@@ -193,21 +193,37 @@ pictures: $(FINAL_DIR)/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The release layout, its saturation ECO and the two layouts of release 1.3
-# with spare cells to GDS and views, then for each the sign-off command and
-# the project's own checks of the targets that it does not measure, one
-# sign-off at a time. The 1.25 GHz layout of release 1.2, without spares,
-# leaves this target with release 1.3, since its successor with spares holds
-# the same targets on the same footprint; flow/grade.mk still builds it.
-# The views are built first and each layout's view check runs as a step of
-# its own. Every step runs; the target fails if any of them failed. SIGNOFF_FLAGS
-# passes --record or --release to the sign-off command, SIGNOFF_JOBS its job
-# count.
+# Release 1.4: the two released 1.3 layouts, each checked against its
+# committed hashes, and their metal-only changes, each to GDS and views, then
+# for each the sign-off command, one at a time, and for each metal layout the
+# project's own checks of the targets that the command does not measure. The
+# 1.1 layout is built too, as the 1.3 sign-offs compare their footprint
+# with it. Every step runs; the target fails if any of them failed.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command,
+# SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: signoff
-signoff: gds views-built eco-synth eco-layout eco-views-built eco-design \
+.PHONY: signoff signoff-earlier
+signoff: eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built $(layout)-design) \
+         $(foreach layout,$(METAL_LAYOUTS),$(layout)-synth $(layout)-views-built $(layout)-design)
+	status=0; \
+	for layout in $(METAL_LAYOUTS); do \
+	    $(MAKE) --no-print-directory $$layout-base-check || status=1; \
+	done; \
+	for layout in $(SPARE_LAYOUTS) $(METAL_LAYOUTS); do \
+	    signoff run signoff/$(DESIGN_NAME)_$$layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for layout in $(METAL_LAYOUTS); do \
+	    $(MAKE) --no-print-directory $$layout-checks || status=1; \
+	done; \
+	exit $$status
+
+# The sign-offs of the release layout of 1.0.1 and its saturation ECO of
+# 1.1, and the own checks of these and of both 1.3 layouts, as release 1.3
+# ran them (run r22). Release 1.4 leaves them out of make signoff, which
+# keeps the 1.3 sign-offs, so that it stays within about four hours.
+signoff-earlier: gds views-built eco-synth eco-layout eco-views-built eco-design \
          spare-views-built spare-design 1g25_spare-views-built 1g25_spare-design
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -226,7 +242,6 @@ signoff: gds views-built eco-synth eco-layout eco-views-built eco-design \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	for layout in $(SPARE_LAYOUTS); do \
-	    signoff run signoff/$(DESIGN_NAME)_$$layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) $$layout-checks || status=1; \
 	done; \
 	exit $$status
