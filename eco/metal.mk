@@ -124,12 +124,13 @@ $(METAL_PATCH_DIR)/inputs.sha: FORCE | build
 	    scripts/def_splice.py $(SETTINGS),$(STAGE_SETTINGS) $(METAL_SETTINGS))
 
 $(METAL_FINAL_DIR)/inputs.sha: $(METAL_PATCH_DIR)/done FORCE | build
-	$(call stamp,$(METAL_FINAL_DIR)/$(DESIGN_NAME).def $(SDC_FILES) flow/setup.tcl flow/shift_mode.tcl \
+	$(call stamp,$(METAL_PATCH_DIR)/patched.odb $(METAL_PATCH_DIR)/patch_nets.def $(SDC_FILES) flow/setup.tcl flow/shift_mode.tcl \
 	    flow/metal_final.tcl flow/gds.py scripts/clock_report.tcl $(SETTINGS),$(STAGE_SETTINGS))
 
-# The netlist is patched on the released database, the patch's nets are
-# routed in a session where every other net's wiring is held, and their
-# wiring is put into the patched DEF.
+# The netlist is patched on the released database, and the patch's nets are
+# routed in a session where every other net's wiring is held. Their routed
+# entries are taken from that session's DEF, and the final stage encodes
+# them into the patched database.
 $(METAL_PATCH_DIR)/done: $(METAL_PATCH_DIR)/inputs.sha
 	rm -f $@
 	$(metal_base_check)
@@ -139,8 +140,8 @@ $(METAL_PATCH_DIR)/done: $(METAL_PATCH_DIR)/inputs.sha
 	    $(call lay_out,flow/metal.tcl) > $(METAL_PATCH_DIR)/metal.log 2>&1 || $(call failed,$(METAL_PATCH_DIR)/metal.log)
 	RESULT_DIR=$(METAL_PATCH_DIR) $(call lay_out,flow/metal_route.tcl) > $(METAL_PATCH_DIR)/route.log 2>&1 \
 	    || $(call failed,$(METAL_PATCH_DIR)/route.log)
-	python3 scripts/def_splice.py $(METAL_PATCH_DIR)/patched.def $(METAL_PATCH_DIR)/patch_routed.def \
-	    $(METAL_PATCH_DIR)/patch_nets.txt $(METAL_FINAL_DIR)/$(DESIGN_NAME).def
+	python3 scripts/def_splice.py --nets-only $(METAL_PATCH_DIR)/patched.def $(METAL_PATCH_DIR)/patch_routed.def \
+	    $(METAL_PATCH_DIR)/patch_nets.txt $(METAL_PATCH_DIR)/patch_nets.def
 	touch $@
 
 $(METAL_FINAL_DIR)/done: $(METAL_FINAL_DIR)/inputs.sha
@@ -219,7 +220,9 @@ $(metal_dir_$(1))/design.json: $(HOLD_DIR)/design.json
 # The own checks of the metal layout: the view check, the layout check of
 # the final DEF (utilization up to the routed window), the feed points, the
 # design figures, the clock report by region with the new sinks, the final
-# netlist equal to the patched RTL, the 1.3 netlist against it differing
+# netlist equal to the patched RTL (with the used spare flip-flops named as
+# their registers, so that the proof pairs them), the 1.3 netlist against it
+# differing
 # only where the change must, scan shift through the base's chains, the
 # four-state reset reading CONTROL, the chip trial on this layout's
 # abstract, the spare figure with the spares used and free and its failing
@@ -237,7 +240,9 @@ $(1)-checks: $(1)-views-built $(1)-design
 	    > $(metal_dir_$(1))/checks/design_figures.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|FIGURE)" $(metal_dir_$(1))/checks/design_figures.log; \
 	grep -E "^(SS|FF|[0-9]+ passed)" $(metal_dir_$(1))/patched/clock.rpt || status=1; \
-	$$(MAKE) --no-print-directory GRADE=$(1) equiv EQUIV_NETLIST=$(metal_dir_$(1))/patched/$$(DESIGN_NAME).v \
+	python3 scripts/name_spares.py $(metal_dir_$(1))/patch/spares_used.rpt $(metal_dir_$(1))/patched/$$(DESIGN_NAME).v \
+	    $(metal_dir_$(1))/patched/$$(DESIGN_NAME)_named.v || status=1; \
+	$$(MAKE) --no-print-directory GRADE=$(1) equiv EQUIV_NETLIST=$(metal_dir_$(1))/patched/$$(DESIGN_NAME)_named.v \
 	    EQUIV_STAGE=$(metal_dir_$(1))/patched/done || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) metal-diff-case metal-diff || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) scan-sim fourstate-sim SIM_DIR=$(metal_dir_$(1))/sim \

@@ -870,7 +870,10 @@ foreach flip $flips {
 # ------------------------------------------------------------------------------
 
 # A patch net that spans more than METAL_BUFFER_SPAN um from its driver gets
-# a spare buffer at the centre of its far loads.
+# a spare buffer beside the driver, which then drives the far loads. The
+# spares are x1 and x2 cells, so the long wire hangs on the buffer rather
+# than on the driver: a flip-flop's QN that drove 95 um itself reached
+# 413 ps of slew at SS against the 320 ps limit.
 set span [expr {$::env(METAL_BUFFER_SPAN) * $dbu}]
 foreach entry $used {
     set net [$block findNet [lindex $entry 2]]
@@ -884,8 +887,7 @@ foreach entry $used {
     if {[llength $far] == 0} {
         continue
     }
-    set buffered [spare_gate [lindex $entry 0]_buffer BUFx2 [list A $net] \
-        [centre [concat [list $from] [lmap iterm $far {location [$iterm getInst]}]]]]
+    set buffered [spare_gate [lindex $entry 0]_buffer BUFx2 [list A $net] $from]
     foreach iterm $far {
         move_load $iterm $buffered
     }

@@ -4,7 +4,9 @@
 # ==============================================================================
 """Copy the NETS entries of the listed nets from a routed DEF into a base
 DEF, in place of their unrouted entries there. Both entries must name the
-same connections, and every listed net must be found once in each file."""
+same connections, and every listed net must be found once in each file.
+With --nets-only the output holds only the header and those entries, for
+an incremental read into the database that the base DEF was written from."""
 
 import re
 import sys
@@ -52,9 +54,12 @@ def connections(text):
 
 
 def main():
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: def_splice.py BASE.def ROUTED.def NETS.txt OUT.def")
-    base_path, routed_path, list_path, out_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    nets_only = "--nets-only" in arguments
+    arguments = [argument for argument in arguments if argument != "--nets-only"]
+    if len(arguments) != 4:
+        raise SystemExit("usage: def_splice.py [--nets-only] BASE.def ROUTED.def NETS.txt OUT.def")
+    base_path, routed_path, list_path, out_path = arguments
     wanted = {line.strip() for line in open(list_path) if line.strip() and not line.startswith("#")}
 
     base = open(base_path).read().splitlines(keepends=True)
@@ -83,6 +88,15 @@ def main():
     if unrouted:
         raise SystemExit(f"{len(unrouted)} patch nets have no wiring, first {unrouted[0]}")
 
+    if nets_only:
+        header = [line for line in base[:base_start]
+                  if line.split()[:1] in (["VERSION"], ["DIVIDERCHAR"], ["BUSBITCHARS"], ["DESIGN"], ["UNITS"])]
+        if len(header) != 5:
+            raise SystemExit(f"{base_path}: header lines not found")
+        out = header + [f"NETS {replaced} ;\n"]
+        for name, (first, last) in sorted(base_entries.items(), key=lambda item: item[1][0]):
+            out.extend(routed[slice(*routed_entries[name])])
+        out += ["END NETS\n", "END DESIGN\n"]
     with open(out_path, "w") as stream:
         stream.writelines(out)
     print(f"def_splice: {replaced} nets taken from {routed_path}")
