@@ -21,7 +21,10 @@ none, and the bench run or flow check that covers it. Rows 1 to 13 were found
 in the plan and rows 14 to 18 in the interface specification. Rows 19 to 23
 were found in the plan of the 1.25 GHz grade (specification, section 12),
 before any work on the grade, and rows 24 to 26 in the plan of the spare
-cells (specification, section 13), before any work on the spares. Bench runs are named by their plusarg.
+cells (specification, section 13), before any work on the spares. Rows 27 to
+31 were found in the plan of the metal-only change of release 1.4
+(specification, section 14), before any work on it, and row 32 in the first
+routed trials of that change. Bench runs are named by their plusarg.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -323,6 +326,88 @@ cells (specification, section 13), before any work on the spares. Bench runs are
        1.125 GHz layout (``make spare-figure-case``), which removes the
        groups nearest the X registers and fails the X count while the Y
        count passes
+   * - 27
+     - The metal configurations compared their frozen layers with the 1.3
+       layouts as the checkout rebuilds them. Had the hold patches reached
+       the RTL copy that the 1.3 flow reads, or any other 1.3 input changed,
+       1.3 would be laid out again, the metal stage would patch the new
+       database, every frozen item would pass against it, and the metal
+       masks would not fit the released base layers.
+     - high
+     - Fixed. The final DEF, netlist, database, parasitics and GDS of both
+       1.3 layouts have committed hashes (``runs/release_1.3_*.sha256``),
+       which the metal stage checks before it starts and ``make signoff``
+       checks first. The hold patches go into a copy of their own
+       (``build/hold``) that the 1.3 flow never reads.
+     - the database checks of both 1.3 layouts in every metal stage and in
+       ``make signoff``; the frozen check of both metal configurations
+   * - 28
+     - An unused input of a used spare gate was to stay on its tie, but the
+       groups have only TIELO. An AND3 that takes two signals with its
+       third input on the tie is constant 0, so a coefficient load through
+       it would never happen again; a NAND2 or OAI22 with an input pair left
+       tied fails in the same way.
+     - medium
+     - Fixed. An unused input stays on the tie only where 0 does not
+       control the gate (OR3, NOR2, XOR2 and a whole AOI22 pair); an unused
+       AND3 input is joined to a used one.
+     - the own proof of each metal netlist against the patched RTL; the own
+       spare figure's check of used inputs and its failing case
+       (``make spare-figure-metal-case``); the bench runs hold and
+       hold_timing
+   * - 29
+     - Software that wrote hold before the first burst after a reset
+       (CONTROL = 0x7) suppressed that burst's load while ``coef_valid``
+       still pulsed, so the front-end took the all-zero reset values, zero
+       taps included, as a coefficient set.
+     - medium
+     - Fixed. Hold acts only once a set has been delivered since the last
+       clk_smp reset, through a delivered flag set by ``coef_valid`` and
+       cleared by that reset.
+     - the bench runs hold (hold written before the first delivery after
+       power-on) and hold_resets (after each reset)
+   * - 30
+     - The hold register was to sit on the command decoder's leaves, which
+       are the response buffer's gated clock, enabled only while a read is
+       answered, so a write of CONTROL with no read under way would never
+       set hold. With an ungated clock but data without feedback, hold
+       would clear one cycle after the write.
+     - medium
+     - Fixed. The hold register sits on an ungated clk_smp leaf, as CONTROL
+       does, with data ``~rst & (write ? cmd_data[2] : hold)`` and its
+       output fed back.
+     - the own proof of each metal netlist against the patched RTL; the
+       bench's read-back of CONTROL; the own clock report by region with the
+       new sinks
+   * - 31
+     - The four-state run held the inputs quiet and sampled the ports, where
+       hold shows only through a load or a read, so an unknown hold register
+       passed it. No bench case set hold and then reset the clk_mgmt domain
+       alone, which must keep it.
+     - low
+     - Fixed. The hold register is reset by the clk_smp reset alone. The
+       four-state run reads CONTROL and ID through the packet interface in
+       the first cycles after the resets end, and the bench resets each
+       domain alone and both together with hold set.
+     - the four-state run on the RTL and on both metal netlists; the bench
+       run hold_resets
+   * - 32
+     - The plan gated the coefficient enable's root with ``hold &
+       delivered`` straight from the two new flip-flops. The 312 data
+       registers lie some 160 to 200 um from the command decoder, the
+       write strobe that the hold register needs arrives late at the
+       decoder, and the enable tree takes about 430 ps at SS from its root
+       to the data registers. In the first routed trial the path from the
+       hold register through the root missed setup by 225 ps at 888.9 ps.
+     - high
+     - Fixed. ``hold & delivered`` is registered once more, beside the
+       coefficient register and on its clock (``hold_acting`` in
+       ``ske_coefgen``), so the root gate reads a local flip-flop. The
+       interface specification moves the deciding cycle of a CONTROL write
+       from ``P + L - 1`` to ``P + L - 2`` (section 5.1). The change uses
+       three spare flip-flops, not two.
+     - the sign-off's slack check of both metal configurations; the bench
+       run hold_timing, which finds the acting cycle of each write
 
 2 Flow checks
 =============

@@ -834,3 +834,130 @@ final DEF. The spare figure (``scripts/spare_figure.tcl``) is seen to fail
 on a copy of the 1.125 GHz layout without the groups nearest the X
 registers (``make spare-figure-case``). On the 1.25 GHz layout the same
 removal fails both polarizations, because their groups are shared.
+
+14 Metal-only change: coefficient hold (release 1.4)
+=====================================================
+
+Release 1.4 adds a hold bit to ``CONTROL`` (interface specification,
+section 5.1), so that the front-end keeps its last coefficient set while the
+switch schedule is characterized, and ``ID`` reads 0x534B4502. The change
+comes after the chip's base layers are committed on the 1.3 hand-offs, so
+it is made in metal alone on both 1.3 layouts with their spare cells:
+``GRADE=metal`` at 888.9 ps (sign-off configuration ``merbabu_ske_metal``,
+the limits of the 1.125 GHz block) and ``GRADE=1g25_metal`` at 800 ps
+(``merbabu_ske_1g25_metal``, the limits of the grade).
+
+14.1 RTL
+--------
+
+The change stands as three patches on the copy of release 1.1:
+``eco/hold_rtl.patch``, ``eco/hold_model.patch`` and ``eco/hold_bench.patch``.
+Make applies them to copies of their own (``make hold-rtl``, ``make
+hold-src``), so the 1.3 layouts, which read the 1.1 copy, never see them.
+The RTL gains three registers.
+
+.. table:: Registers of the hold logic
+
+   ============================ ============== ======================================================
+   register                     clock          next state
+   ============================ ============== ======================================================
+   ``u_command.control[2]``     clk_smp, root  ``cmd_data[2]`` on a write of CONTROL, 0 on ``rst``
+   ``u_command.delivered``      clk_smp, root  1 once ``coef_valid`` has been high, 0 on ``rst``
+   ``u_coefgen.hold_acting``    output region  ``control[2] & delivered``, 0 on ``rst``
+   ============================ ============== ======================================================
+
+The coefficient register loads on ``load & ~hold_acting``; ``coef_valid``,
+the busy flag, the result registers and telemetry keep ``load``. The third
+register exists for timing. The coefficient register lies 160 to 200 um
+from the command decoder, and its enable tree takes about 430 ps at SS from
+its root, so the root gate must read a flip-flop placed beside it (design
+review, row 32). A write of CONTROL therefore decides a burst if it takes
+effect at the edge that starts cycle ``P + L - 2`` or earlier. The output
+region's clock runs from ``delays_valid`` until after ``coef_valid``, and
+every gate enable holds the reset, so ``hold_acting`` follows ``control[2] &
+delivered`` in every cycle that matters.
+
+14.2 Base layers
+----------------
+
+The base layers are those of the 1.3 layouts as released (run r22). Their
+final database, DEF, netlist, parasitics and GDS have committed hashes
+(``runs/release_1.3_spare.sha256``, ``runs/release_1.3_1g25_spare.sha256``,
+written from the build of commit 6af97d9), and the metal stage checks the
+rebuilt layout against them before it starts (``make metal-base-check``,
+``make 1g25_metal-base-check``).
+
+14.3 Netlist change on spare cells
+----------------------------------
+
+``flow/metal.tcl`` reads the routed 1.3 database and finds every object by
+query: registers by name, the CONTROL write strobe as the one net that the
+next-state logic of both CONTROL bits reads (an AO21 that also takes the
+clk_smp reset), the response word's load enable at the AO32 of
+``rsp_data[0]``, and the coefficient enable as the tree of buffers and
+inverters behind the QN of ``row_arrival[1]``. Each patch gate takes the
+nearest free spare of its type, and no cell is added, removed, moved or
+resized.
+
+.. table:: Gates of the change
+
+   ============================== ================================================================
+   function                       spare cells
+   ============================== ================================================================
+   hold register                  DFFHQNx1; INV of the strobe, OR3 of ``cmd_data[2]`` QN and
+                                  ``rst``, OAI22 selecting between them and the QN fed back
+   delivered flag                 DFFHQNx1; BUF of the ``coef_valid`` QN (hold margin), AOI22
+                                  with ``rst`` on its whole B pair
+   acting register                DFFHQNx1 on an output-region leaf; NOR2 of both QN, AND3 with
+                                  ``~rst`` on two inputs
+   coefficient load               INV of the acting QN and OR3 with ``row_arrival[1]`` QN at the
+                                  enable tree's root; an INV keeps ``coef_valid`` on the old enable
+   word selects                   NAND2 and NOR2 pairs of address bits 1 to 4, state bits 0 to 2
+                                  and ``record_active``; NOR2 with state bit 3 and address bit 0
+                                  (and hold); AND3 per select
+   ID and CONTROL bit 2           one XOR2 or OR3 per ``rsp_data`` bit, at a flip point
+   long nets                      BUFx2 where a patch net spans more than 80 um
+   ============================== ================================================================
+
+The response word loads through logic whose enable arrives late, so the
+three changed bits are not flipped at their D pins. For each bit the stage
+simulates the D pin's logic cone with the libraries' cell functions, 256
+random patterns at a time, with the address, state and record registers
+set to the read of that word. A flip point is an input of a gate whose
+output reaches only that D pin, and flipping it must flip the D pin exactly
+where the load enable is high. Among the flip points wired within the
+patch's layers, the one with the most estimated setup margin takes an XOR2
+with the word's select, or an OR3 where the point is 0 in that read. The
+proofs of section 14.5 decide the result.
+
+14.4 Routing held to the patch
+------------------------------
+
+A router run on the whole database moves neighbouring wires and clock
+trunks, so the patch's nets are routed in a scratch session of their own
+(``flow/metal_route.tcl``). Every other net's wiring there becomes special
+wiring, shape for shape, which the router cannot move, and the patch's nets
+are routed on M2 to M4 (``METAL_LAYERS``). The stage refuses a net to tap or
+move whose old wiring lies above M4. The routed entries are taken from that
+session's DEF (``scripts/def_splice.py``) and encoded into the patched
+database (``flow/metal_final.tcl``), which keeps the 1.3 database's order of
+pins, cells and nets, so the views come out as 1.3 wrote them. The masks
+that change are M1 to M4 and V1 to V3; V4 to M9 stay as released, and the
+frozen check holds them.
+
+14.5 Acceptance
+---------------
+
+Release 1.4 is accepted when ``make signoff`` from a clean checkout passes
+both 1.3 database checks and gives SIGNOFF PASS for both 1.3 and both 1.4
+configurations, and the project's own checks pass on both metal layouts
+(``make metal-checks``, ``make 1g25_metal-checks``): view check, layout
+check, feed points, design figures, clock report by region with the new
+sinks, the final netlist proved equal to the patched RTL, the 1.3 netlist
+against the metal netlist differing at exactly the change's points
+(``metal-diff``, with its failing case), scan shift through every chain,
+four-state reset reading CONTROL, the chip route trial, the spare figure
+with the spares used and free and its failing cases, and the slew of every
+net held by case analysis with its failing case. The three new flip-flops
+are on no scan chain, since the spare type has no scan input, so a
+manufacturing test does not load or observe them directly.
