@@ -21,4 +21,4 @@ VIEWS_COMMITTED           = views/1g25
 METAL_BASE                = build/1g25_spare
 METAL_BASE_HASHES         = runs/release_1.3_1g25_spare.sha256
 export METAL_LAYERS       = M2-M4
-export METAL_BUFFER_SPAN  = 80
+export METAL_BUFFER_SPAN  = 40

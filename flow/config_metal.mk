@@ -22,6 +22,7 @@ SIGNOFF_CONFIG            = signoff/merbabu_ske_metal.toml
 METAL_BASE                = build/spare
 METAL_BASE_HASHES         = runs/release_1.3_spare.sha256
 # The patch is routed on M2 to M4, so M5 to M9 and their vias stay as
-# released. A patch net longer than this (um) takes a spare buffer.
+# released. A patch net drives a chain of spare buffers, one every this
+# many um, toward loads farther than that.
 export METAL_LAYERS       = M2-M4
-export METAL_BUFFER_SPAN  = 80
+export METAL_BUFFER_SPAN  = 40

@@ -869,11 +869,12 @@ foreach flip $flips {
 # Long nets
 # ------------------------------------------------------------------------------
 
-# A patch net that spans more than METAL_BUFFER_SPAN um from its driver gets
-# a spare buffer beside the driver, which then drives the far loads. The
-# spares are x1 and x2 cells, so the long wire hangs on the buffer rather
-# than on the driver: a flip-flop's QN that drove 95 um itself reached
-# 413 ps of slew at SS against the 320 ps limit.
+# A patch net whose loads lie more than METAL_BUFFER_SPAN um from its
+# driver drives a chain of spare buffers instead, the first beside the
+# driver and one every METAL_BUFFER_SPAN um toward the far loads, the last
+# of which drives them. The spares are x1 and x2 cells: a flip-flop's QN that
+# drove a 95 um branch reached 413 ps of slew at SS against the 320 ps limit,
+# and a BUFx2 that drove 180 um reached 488 ps.
 set span [expr {$::env(METAL_BUFFER_SPAN) * $dbu}]
 foreach entry $used {
     set net [$block findNet [lindex $entry 2]]
@@ -887,7 +888,14 @@ foreach entry $used {
     if {[llength $far] == 0} {
         continue
     }
-    set buffered [spare_gate [lindex $entry 0]_buffer BUFx2 [list A $net] $from]
+    lassign $from x0 y0
+    lassign [centre [lmap iterm $far {location [$iterm getInst]}]] x1 y1
+    set stages [expr {max(1, int(ceil([distance $from [list $x1 $y1]] / double($span))))}]
+    set buffered $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set point [list [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]]
+        set buffered [spare_gate [lindex $entry 0]_buffer_$stage BUFx2 [list A $buffered] $point]
+    }
     foreach iterm $far {
         move_load $iterm $buffered
     }
