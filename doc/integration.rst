@@ -716,6 +716,12 @@ and 52 in the 1.25 GHz layout, against the 34 that the saturation ECO of
 11.2 A metal-only change
 ------------------------
 
+Release 1.4 carried out such a change on both layouts (section 12), by a
+scripted stage that differs from the steps below in its routing: the
+patch's nets are routed on M2 to M4 with every other net's wiring held,
+and no fill changes, since no cell moves. The steps below remain the
+outline.
+
 1. Write the change as a netlist edit on the layout's netlist
    (``build/spare/views`` or ``build/1g25_spare/views``): each new gate is
    a named spare ``spare_NN_II_cell`` of the nearest group, never a new
@@ -781,3 +787,110 @@ The port registers lie within -23.8 to +31.1 ps of their mean arrival of
 port registers lie within 2.9 ps of each other in both. Both layouts keep
 insertion within 350 ps and skew within 80 ps, the 1.125 GHz one with
 1.9 ps to spare on all sinks at SS.
+
+12 Coefficient hold, a metal-only change (release 1.4)
+=======================================================
+
+Release 1.4 adds the hold bit of ``CONTROL`` (interface specification,
+section 5.1) to both 1.3 layouts in metal alone (specification, section
+14). A chip that has taped out the base layers of a 1.3 layout takes the
+metal masks of its 1.4 layout. Sections 1 to 11 hold for it, apart from the
+timing models and this section. The figures come from the layouts of
+commit cf08c12.
+
+12.1 Procedure as carried out
+-----------------------------
+
+1. The 1.3 layout is rebuilt from committed files and its database, DEF,
+   netlist, parasitics and GDS are compared with their committed hashes
+   (``make metal-base-check``); the stage stops on any difference.
+2. ``flow/metal.tcl`` reads the released database and maps the patched RTL
+   onto spare cells by query (specification, section 14.3). Each used
+   input leaves its group's tie, each new net is named ``metal_*``, and the
+   wiring of every touched net, the tie nets included, is removed.
+3. ``flow/metal_route.tcl`` routes the touched nets on M2 to M4 in a
+   scratch session in which every other net is special wiring, so no other
+   wire moves.
+4. ``flow/metal_final.tcl`` encodes that wiring into the patched database,
+   checks DRC, antennas and placement, and writes the final DEF, netlist and
+   parasitics; ``flow/gds.py`` writes the GDS.
+5. The final netlist is proved equal to the patched RTL, the 1.3 netlist is
+   proved to differ from it at exactly the change's points, and each layout
+   is signed off with its configuration and its views are written again.
+
+12.2 Masks that change
+----------------------
+
+The change rewires 75 nets in the 1.125 GHz layout and 74 in the 1.25 GHz
+layout: its own new nets, the nets whose loads it moved or tapped, and the
+tie nets of the groups used. Their wiring changes on M1 (pin access), M2,
+M3 and M4 and on the vias V1 to V3. V4 to M9 are unchanged, as are every
+cell, its place and its master, and the fill. A chip re-spin of 1.3 to 1.4
+therefore changes the masks of M1 to M4 and V1 to V3 only.
+
+12.3 Spares used and still free
+-------------------------------
+
+The change uses the cells below; the spare figure (``make metal-checks``)
+lists each by name.
+
+.. table:: Spare cells used by the change
+
+   ============ ========== =========
+   type         1.125 GHz  1.25 GHz
+   ============ ========== =========
+   DFFHQNx1     3          3
+   BUFx2        11         10
+   NOR2x1       5          5
+   OR3x1        4          4
+   INVx1        4          4
+   NAND2x1      4          4
+   AND3x1       3          3
+   XOR2x2       2          2
+   AOI22x1      1          1
+   OAI22x1      1          1
+   total        38         37
+   ============ ========== =========
+
+The used cells lie in the bank band around the command decoder (groups 11
+to 14 and 22) and along the path to the coefficient register's enable
+(groups 16, 17, 24 to 28 and 33 in the 1.125 GHz layout, groups 03, 15,
+16 and 23 to 27 in the 1.25 GHz layout). Of the 572 spare gates and flip-flops
+(the 44 ties aside) 534 and 535 stay free, tied and open as in 1.3, and
+61 and 63 free gates remain within 40 um of the X and Y gain and phase
+registers of the 1.125 GHz layout. The buffers form chains on the nets
+from the hold and delivered registers to the acting register beside the
+coefficient enable, some 150 to 240 um long.
+
+12.4 Clocks with the new sinks
+------------------------------
+
+The hold and delivered registers join ungated clk_smp leaves and the acting
+register an output-region leaf, three sinks in all. Insertion delay from the
+own clock report of each final layout, min and max in ps at SS (FF):
+
+.. table:: clk_smp insertion of the regions that gain sinks
+
+   ============ ====== ========================== ==========================
+   region       sinks  1.125 GHz                  1.25 GHz
+   ============ ====== ========================== ==========================
+   output       654    265.2 to 285.3 (164.2 to   274.1 to 292.3 (171.9 to
+                       181.1)                     183.9)
+   ungated      1,116  284.4 to 289.5 (176.2 to   288.6 to 294.9 (171.8 to
+                       182.3)                     177.6)
+   all sinks    16,479 247.3 to 325.4, 78.1       259.1 to 328.9, 69.9
+   ============ ====== ========================== ==========================
+
+Every other region, the port registers' window and the clk_mgmt figures are
+those of section 11.4. The skew over all sinks is that of 1.3, 78.1 ps at
+1.125 GHz against the 80 ps limit.
+
+12.5 Limits
+-----------
+
+- The three new registers are spare DFFHQNx1 cells and lie on no scan
+  chain, so scan does not load or observe them; only a functional test
+  reaches the hold logic.
+- The change used the groups nearest the command decoder and along the
+  enable path. A later metal-only change near the command decoder finds
+  fewer spares there, and the XOR2 cells of groups 12 and 13 are taken.
