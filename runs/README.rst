@@ -53,6 +53,10 @@ instances.
    r20 84bf989 1g25_spare views PASS 85,446       +23.3  0.0   +9.4  0        0     12,968    ``r20_spare_closure``
    r21 bfa5c00 1g25_spare sign-off   85,446       +28.3  0.0   +9.0  0        0     12,968    ``r21_spare_signoff``
    r22 6af97d9 release 1.3, PASS     82,961       +21.8  0.0   +8.9  0        0     12,841    ``r22_release_13``
+   r23 42f6477 metal trials, GDS     82,961       +16.3  0.0   +7.1  0        0     12,841    ``r23_metal_trials``
+   r23 42f6477 metal trials, GDS     85,446       +23.2  0.0   +9.3  0        0     12,968    ``r23_metal_trials``
+   r24 5098fbb sign-off, PASS        82,961       +21.8  0.0   +6.9  0        0     12,841    ``r24_metal_signoff``
+   r24 5098fbb sign-off (FAIL, 3)    85,446       n/a    n/a   n/a   0        0     12,968    ``r24_metal_signoff``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
@@ -62,6 +66,11 @@ need of that layout at the grade's period, in the layout tool's session of
 and r16 give the layout tool's own figures, r17 and r18 the sign-off's. The
 row of run r18 gives the grade; its two 1.125 GHz layouts, signed off in the
 same run, have the figures of run r13.
+Rows r23 and r24 are the metal-only layouts of release 1.4, the
+1.125 GHz one first; r23 gives the layout tool's figures of the last trial,
+and r24 the sign-off's. Their placed cells and area are those of the 1.3
+layouts, since no cell is added or moved. The 1.25 GHz sign-off of r24 was
+stopped after three failed checks, before it wrote its figures.
 Rows r19 to r22 are the two layouts with spare cells of release 1.3,
 ``spare`` at 888.9 ps and ``1g25_spare`` at 800 ps. Runs r19 and r20 give
 the layout tool's own figures, except the second ``spare`` row of r20, which

@@ -63,6 +63,22 @@ merbabu_ske_1g25_spare,setup_slack_ns,0.028308
 merbabu_ske_1g25_spare,synth_cells,71720
 merbabu_ske_1g25_spare,timed_endpoints,72836
 merbabu_ske_1g25_spare,wire_length_um,702106
+merbabu_ske_metal,bench_coef_latency_cycles,465
+merbabu_ske_metal,bench_cycles_per_burst,1024
+merbabu_ske_metal,cell_area_um2,12905.8
+merbabu_ske_metal,core_area_um2,47220.9
+merbabu_ske_metal,die_area_um2,49231.1
+merbabu_ske_metal,die_aspect_ratio,1.97333
+merbabu_ske_metal,excepted_endpoints,210
+merbabu_ske_metal,exceptions,15
+merbabu_ske_metal,hold_slack_ns,0.006928
+merbabu_ske_metal,max_delays_ns,0.8889
+merbabu_ske_metal,period_ns,0.8889
+merbabu_ske_metal,power_mw,46.2018
+merbabu_ske_metal,setup_slack_ns,0.021777
+merbabu_ske_metal,synth_cells,70334
+merbabu_ske_metal,timed_endpoints,72842
+merbabu_ske_metal,wire_length_um,699945
 merbabu_ske_spare,bench_coef_latency_cycles,465
 merbabu_ske_spare,bench_cycles_per_burst,1024
 merbabu_ske_spare,cell_area_um2,12932
