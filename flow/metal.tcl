@@ -488,6 +488,59 @@ foreach iterm $tree_roots {
 set load [spare_gate load INVx1 [list A $load_n] [location $valid_logic]]
 move_load $valid_pin $load
 
+# Synthesis may also load data registers of the set from coef_valid's gate,
+# which now stays on the old enable (in the 1.25 GHz layout 9 of them, the
+# gate's net wired up to M7). Such a register keeps its old value through
+# the gated B pair of its AO32, so its new data on A1 is cut with ~acting.
+set gated_nets [dict create [$load_gated_n getName] 1]
+set queue [list $load_gated_n]
+for {set i 0} {$i < [llength $queue]} {incr i} {
+    foreach iterm [[lindex $queue $i] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINVDC|OR2)x} [cell_type [$iterm getInst]]]} {
+            set next [pin_net [$iterm getInst] Y]
+            dict set gated_nets [$next getName] 1
+            lappend queue $next
+        }
+    }
+}
+set valid_copies [dict create [[pin_net $valid_logic Y] getName] 1]
+foreach iterm [[pin_net $valid_logic Y] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUFx} [cell_type [$iterm getInst]]]} {
+        dict set valid_copies [[pin_net [$iterm getInst] Y] getName] 1
+    }
+}
+set ungated_loads {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_coefgen\.coef_(delay|taps|gain|phase)\[} [plain_name $inst]]} {
+        continue
+    }
+    set mux [driver [pin_net $inst D]]
+    set gated [lmap pin {A1 A2 A3 B1 B2} {dict exists $gated_nets [[pin_net $mux $pin] getName]}]
+    if {[cell_type $mux] ne "AO32x1" || ![lindex $gated 3] && ![lindex $gated 4]} {
+        error "metal: [plain_name $inst] does not load through AO32 with a gated hold pair"
+    }
+    if {![lindex $gated 0] && ![lindex $gated 1] && ![lindex $gated 2]} {
+        set data [lmap pin {A1 A2 A3} {expr {[dict exists $valid_copies [[pin_net $mux $pin] getName]] ? [continue] : $pin}}]
+        if {[llength $data] != 1} {
+            error "metal: [plain_name $inst] loads from coef_valid's gate with data pins {$data}"
+        }
+        lappend ungated_loads [list $mux [lindex $data 0]]
+    }
+}
+foreach entry $ungated_loads {
+    lassign $entry mux pin
+    set data [$mux findITerm $pin]
+    set source [driver [$data getNet]]
+    set name [regsub -all {\W+} [plain_name $mux] {}]_data
+    if {[string match INVx* [cell_type $source]]} {
+        set cut [spare_gate $name NOR2x1 [list A [pin_net $source A] B $acting] [location $mux]]
+    } else {
+        set cut [spare_gate $name AND3x1 [list A [$data getNet] B $acting_n C $acting_n] [location $mux]]
+    }
+    move_load $data $cut
+}
+puts "metal: [llength $ungated_loads] coefficient registers load from coef_valid's gate and have their data cut"
+
 # ------------------------------------------------------------------------------
 # Register read path
 # ------------------------------------------------------------------------------

@@ -72,7 +72,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 74
+max    = 116
 
 # ------------------------------------------------------------------------------
 # Committed views
