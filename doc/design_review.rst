@@ -23,8 +23,8 @@ were found in the plan of the 1.25 GHz grade (specification, section 12),
 before any work on the grade, and rows 24 to 26 in the plan of the spare
 cells (specification, section 13), before any work on the spares. Rows 27 to
 31 were found in the plan of the metal-only change of release 1.4
-(specification, section 14), before any work on it, and row 32 in the first
-routed trials of that change. Bench runs are named by their plusarg.
+(specification, section 14), before any work on it, row 32 in the first
+routed trials of that change and row 33 in its first sign-off at 1.25 GHz. Bench runs are named by their plusarg.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -408,6 +408,20 @@ routed trials of that change. Bench runs are named by their plusarg.
        three spare flip-flops, not two.
      - the sign-off's slack check of both metal configurations; the bench
        run hold_timing, which finds the acting cycle of each write
+   * - 33
+     - The change gated the coefficient enable at the root of its tree and
+       kept ``coef_valid``'s gate on the old enable. In the 1.25 GHz layout
+       synthesis also loads 9 coefficient registers from that gate, so they
+       took each burst's set while hold acted. That gate's net is wired up
+       to M7, so rewiring it would change masks above M4.
+     - high
+     - Fixed. The stage finds every coefficient register whose enable does
+       not come from the gated tree and cuts its new data with
+       ``~hold_acting`` by a spare NOR2; its old value already holds through
+       the gated pair of its AO32.
+     - the sign-off's equiv, rtl and gatesim checks of the 1.25 GHz metal
+       configuration, which failed on the 9 registers (run r24); the own
+       proof against the patched RTL
 
 2 Flow checks
 =============

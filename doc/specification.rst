@@ -912,6 +912,9 @@ resized.
                                   ``~rst`` on two inputs
    coefficient load               INV of the acting QN and OR3 with ``row_arrival[1]`` QN at the
                                   enable tree's root; an INV keeps ``coef_valid`` on the old enable
+   data cut                       NOR2 of a data complement with ``hold_acting`` for each
+                                  coefficient register that synthesis loads from ``coef_valid``'s
+                                  gate (none at 1.125 GHz, 9 at 1.25 GHz)
    word selects                   NAND2 and NOR2 pairs of address bits 1 to 4, state bits 0 to 2
                                   and ``record_active``; NOR2 with state bit 3 and address bit 0
                                   (and hold); AND3 per select
