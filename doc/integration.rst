@@ -861,7 +861,7 @@ because synthesis loads them from the gate of ``coef_valid``'s next
 state). Of the 572 spare gates and flip-flops
 (the 44 ties aside) 534 and 518 stay free, tied and open as in 1.3, and
 61 and 63 free gates remain within 40 um of the X and Y gain and phase
-registers of the 1.125 GHz layout. The buffers form chains on the nets
+registers of the 1.125 GHz layout, and 40 and 38 in the 1.25 GHz layout. The buffers form chains on the nets
 from the hold and delivered registers to the acting register beside the
 coefficient enable, some 150 to 240 um long.
 
@@ -877,7 +877,7 @@ own clock report of each final layout, min and max in ps at SS (FF):
    ============ ====== ========================== ==========================
    region       sinks  1.125 GHz                  1.25 GHz
    ============ ====== ========================== ==========================
-   output       654    265.2 to 285.3 (164.2 to   274.1 to 292.3 (171.9 to
+   output       654    265.2 to 285.3 (164.2 to   274.2 to 292.3 (172.0 to
                        181.1)                     183.9)
    ungated      1,116  284.4 to 289.5 (176.2 to   288.6 to 294.9 (171.8 to
                        182.3)                     177.6)

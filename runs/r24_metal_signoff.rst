@@ -91,3 +91,26 @@ The own ``metal-diff`` of that layout passed: it counts the 9 as changed
 points, since their next state did change, and so cannot tell a wrong
 change from a right one. Only the proof against the patched RTL, the
 sign-off's equiv and rtl checks and the bench judge the change itself.
+
+Second sign-off at 1.25 GHz
+===========================
+
+With the data of the 9 registers cut by spare NOR2 cells (commit a8061fa;
+54 spares, 116 nets rerouted), the sign-off at commit 7fd8a70 took 34 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL merbabu_ske_1g25_metal (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 10 pins over; worst spare_28_09_nor2x1/B 0.3301 ns (at most 0.32), spare_28_08_nor2x1/B 0.3301 ns (at most 0.32)
+
+Equiv, rtl, gatesim, slack, frozen and goals passed. The 10 pins are the
+loads of the last buffer of the chain on the net that carries
+``hold_acting`` to the 9 NOR2 cells, which lie over some 100 um under the
+north pins. The run wrote its figures to ``runs/signoff.csv`` although it
+failed. Own checks (``make 1g25_metal-checks``, rc 0): view check 42 of 42,
+layout check 15 of 15, feed points 2 of 2, clock report 20 of 20, the netlist
+EQUIVALENT to the patched RTL, ``metal-diff`` and its case, scan shift 32 of
+32, four-state 11 and 11 (ID 0x534B4502), chip trial, spare figure 13 of 13
+(54 used, 518 free, 40 and 38 free gates near the X and Y registers) and its
+cases, held slew in both modes and its case.
