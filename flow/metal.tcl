@@ -473,6 +473,22 @@ set both [spare_gate hold_delivered NOR2x1 [list A $hold_n B $delivered_n] $acti
 set acting_next [spare_gate acting_next AND3x1 [list A $both B $reset_n C $reset_n] $acting_point]
 move_load [$acting_inst findITerm D] $acting_next
 
+# Location of the nearest free spare of a type
+proc nearest_spare_point {type point} {
+    set best ""
+    foreach inst [dict get $::free $type] {
+        set here [distance [location $inst] $point]
+        if {$best eq "" || $here < $best_distance} {
+            set best [location $inst]
+            set best_distance $here
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no free spare $type"
+    }
+    return $best
+}
+
 # ------------------------------------------------------------------------------
 # Coefficient load
 # ------------------------------------------------------------------------------
@@ -527,19 +543,87 @@ foreach inst [$block getInsts] {
         lappend ungated_loads [list $mux [lindex $data 0]]
     }
 }
+# The cut takes the nearest free spare that can make it: where an inverter
+# drives the data, a NOR2 of the data's complement and acting, or an AOI22
+# or OAI22 with those two on joined pairs; else an AND3 of the data and
+# acting_n twice.
+set cut_loads {}
 foreach entry $ungated_loads {
     lassign $entry mux pin
     set data [$mux findITerm $pin]
     set source [driver [$data getNet]]
     set name [regsub -all {\W+} [plain_name $mux] {}]_data
-    if {[string match INVx* [cell_type $source]]} {
-        set cut [spare_gate $name NOR2x1 [list A [pin_net $source A] B $acting] [location $mux]]
-    } else {
-        set cut [spare_gate $name AND3x1 [list A [$data getNet] B $acting_n C $acting_n] [location $mux]]
+    set types [expr {[string match INVx* [cell_type $source]] ? {NOR2x1 AOI22x1 OAI22x1} : {AND3x1}}]
+    set best ""
+    foreach type $types {
+        if {[llength [dict get $free $type]] == 0} {
+            continue
+        }
+        set here [distance [nearest_spare_point $type [location $mux]] [location $mux]]
+        if {$best eq "" || $here < $best_distance} {
+            set best $type
+            set best_distance $here
+        }
     }
-    move_load $data $cut
+    if {$best eq ""} {
+        error "metal: no free spare cuts the data of [plain_name $mux]"
+    }
+    set complement [expr {$best eq "AND3x1" ? "" : [pin_net $source A]}]
+    switch $best {
+        NOR2x1  {set pins [list A $complement B $acting]}
+        AOI22x1 {set pins [list A1 $complement A2 $complement B1 $acting B2 $acting]}
+        OAI22x1 {set pins [list A1 $complement B1 $complement A2 $acting B2 $acting]}
+        AND3x1  {set pins [list A [$data getNet] B $acting_n C $acting_n]}
+    }
+    set cut [driver [spare_gate $name $best $pins [location $mux]]]
+    move_load $data [pin_net $cut Y]
+    foreach iterm [$cut getITerms] {
+        if {[$iterm getNet] eq $acting} {
+            lappend cut_loads $iterm
+        }
+    }
 }
-puts "metal: [llength $ungated_loads] coefficient registers load from coef_valid's gate and have their data cut"
+
+# acting's inverter drives the enable root's OR3 alone, on the enable's
+# critical path, and a spare buffer beside it drives the cuts: those within
+# 10 um of it directly and each other group of cuts (gates within 10 um of
+# the group's first) through a spare buffer of its own. A single x1
+# inverter that drove 11 cut pins 30 um each way reached 350 ps of slew at
+# SS against the 320 ps limit.
+if {[llength $cut_loads] > 0} {
+    set cut_root [spare_gate acting_cuts BUFx2 [list A $acting] [location [driver $acting]]]
+    set radius [expr {10 * $dbu}]
+    set groups {}
+    foreach iterm $cut_loads {
+        set here [location [$iterm getInst]]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            if {[distance [lindex $groups $g 0] $here] <= $radius} {
+                lset groups $g 1 [concat [lindex $groups $g 1] [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $here [list $iterm]]
+        }
+    }
+    set g 0
+    foreach group $groups {
+        lassign $group first iterms
+        set point [centre [lmap iterm $iterms {location [$iterm getInst]}]]
+        if {[distance $point [location [driver $cut_root]]] <= $radius} {
+            set net $cut_root
+        } else {
+            set net [spare_gate acting_cuts_$g BUFx2 [list A $cut_root] $point]
+            incr g
+        }
+        foreach iterm $iterms {
+            move_load $iterm $net
+        }
+    }
+}
+puts "metal: [llength $ungated_loads] coefficient registers load from coef_valid's gate and have their data cut, [llength $cut_loads] cut pins on acting"
 
 # ------------------------------------------------------------------------------
 # Register read path
@@ -567,21 +651,6 @@ set xor_delay       50
 set or_delay        55
 set inverter_delay  30
 set gate_wire_delay 1.0
-
-proc nearest_spare_point {type point} {
-    set best ""
-    foreach inst [dict get $::free $type] {
-        set here [distance [location $inst] $point]
-        if {$best eq "" || $here < $best_distance} {
-            set best [location $inst]
-            set best_distance $here
-        }
-    }
-    if {$best eq ""} {
-        error "metal: no free spare $type"
-    }
-    return $best
-}
 
 set mask [expr {(1 << $patterns) - 1}]
 expr {srand(1)}
@@ -924,10 +993,11 @@ foreach flip $flips {
 
 # A patch net whose loads lie more than METAL_BUFFER_SPAN um from its
 # driver drives a chain of spare buffers instead, the first beside the
-# driver and one every METAL_BUFFER_SPAN um toward the far loads, the last
-# of which drives them. The spares are x1 and x2 cells: a flip-flop's QN that
-# drove a 95 um branch reached 413 ps of slew at SS against the 320 ps limit,
-# and a BUFx2 that drove 180 um reached 488 ps.
+# driver (unless the driver is a buffer itself) and one every
+# METAL_BUFFER_SPAN um toward the far loads, the last of which drives them.
+# The spares are x1 and x2 cells: a flip-flop's QN that drove a 95 um
+# branch reached 413 ps of slew at SS against the 320 ps limit, and a BUFx2
+# that drove 180 um reached 488 ps.
 set span [expr {$::env(METAL_BUFFER_SPAN) * $dbu}]
 foreach entry $used {
     set net [$block findNet [lindex $entry 2]]
@@ -945,7 +1015,8 @@ foreach entry $used {
     lassign [centre [lmap iterm $far {location [$iterm getInst]}]] x1 y1
     set stages [expr {max(1, int(ceil([distance $from [list $x1 $y1]] / double($span))))}]
     set buffered $net
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    set first [expr {[string match BUFx* [cell_type [driver $net]]] && $stages > 1 ? 1 : 0}]
+    for {set stage $first} {$stage < $stages} {incr stage} {
         set point [list [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]]
         set buffered [spare_gate [lindex $entry 0]_buffer_$stage BUFx2 [list A $buffered] $point]
     }

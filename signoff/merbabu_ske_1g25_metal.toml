@@ -72,7 +72,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 116
+max    = 110
 
 # ------------------------------------------------------------------------------
 # Committed views
