@@ -20,11 +20,16 @@ The table below gives each case with its severity, its fix or the reason for
 none, and the bench run or flow check that covers it. Rows 1 to 13 were found
 in the plan and rows 14 to 18 in the interface specification. Rows 19 to 23
 were found in the plan of the 1.25 GHz grade (specification, section 12),
-before any work on the grade, and rows 24 to 26 in the plan of the spare
-cells (specification, section 13), before any work on the spares. Rows 27 to
-31 were found in the plan of the metal-only change of release 1.4
-(specification, section 14), before any work on it, row 32 in the first
-routed trials of that change and row 33 in its first sign-off at 1.25 GHz. Bench runs are named by their plusarg.
+before any work on the grade, and rows 24 to 26 in the plan of the spare cells
+(specification, section 13), before any work on the spares. Rows 27 to 31 were
+found in the plan of the metal-only change of release 1.4 (specification,
+section 14), before any work on it, row 32 in the first routed trials of that
+change and row 33 in its first sign-off at 1.25 GHz. Bench runs are named by
+their plusarg. In the bench of release 1.4 (``eco/hold_bench.patch``) the
+cases iq_skew, delay_edges, lead_max and walk run one after another in the
+single run +test=delay_cases, so that the three hold runs fit the sign-off's
+twelve; a row that names one of those four is covered there by
++test=delay_cases.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -417,8 +422,12 @@ routed trials of that change and row 33 in its first sign-off at 1.25 GHz. Bench
      - high
      - Fixed. The stage finds every coefficient register whose enable does
        not come from the gated tree and cuts its new data with
-       ``~hold_acting`` by a spare NOR2; its old value already holds through
-       the gated pair of its AO32.
+       ``~hold_acting`` by the nearest spare that can (NOR2, or AOI22 or
+       OAI22 on joined pairs); its old value already holds through the gated
+       pair of its AO32. ``hold_acting`` reaches the cuts through spare
+       buffers, one beside its inverter and one per group of cuts, since
+       with the inverter alone the cut pins reached 330.1 ps of slew at SS
+       against 320 ps (run r24).
      - the sign-off's equiv, rtl and gatesim checks of the 1.25 GHz metal
        configuration, which failed on the 9 registers (run r24); the own
        proof against the patched RTL

@@ -821,7 +821,7 @@ commit cf08c12 (1.125 GHz) and a8061fa (1.25 GHz).
 12.2 Masks that change
 ----------------------
 
-The change rewires 75 nets in the 1.125 GHz layout and 116 in the 1.25 GHz
+The change rewires 75 nets in the 1.125 GHz layout and 110 in the 1.25 GHz
 layout: its own new nets, the nets whose loads it moved or tapped, and the
 tie nets of the groups used. Their wiring changes on M1 (pin access), M2,
 M3 and M4 and on the vias V1 to V3. V4 to M9 are unchanged, as are every
@@ -840,28 +840,30 @@ lists each by name.
    type         1.125 GHz  1.25 GHz
    ============ ========== =========
    DFFHQNx1     3          3
-   BUFx2        11         18
-   NOR2x1       5          14
+   BUFx2        11         15
+   NOR2x1       5          9
    OR3x1        4          4
    INVx1        4          4
    NAND2x1      4          4
    AND3x1       3          3
    XOR2x2       2          2
-   AOI22x1      1          1
-   OAI22x1      1          1
-   total        38         54
+   AOI22x1      1          3
+   OAI22x1      1          4
+   total        38         51
    ============ ========== =========
 
 The used cells lie in the bank band around the command decoder (groups 11
 to 14 and 22) and along the path to the coefficient register's enable
-(groups 16, 17, 24 to 28 and 33 in the 1.125 GHz layout; groups 03, 07,
-15 to 18, 23 to 28, 33, 41 and 42 in the 1.25 GHz layout, where nine
-coefficient registers under the north pins take a NOR2 each on their data,
-because synthesis loads them from the gate of ``coef_valid``'s next
-state). Of the 572 spare gates and flip-flops
-(the 44 ties aside) 534 and 518 stay free, tied and open as in 1.3, and
+(groups 16, 17, 24 to 28 and 33 in the 1.125 GHz layout; groups 03,
+15 to 17, 23 to 28, 33 and 41 in the 1.25 GHz layout, where nine
+coefficient registers take a cut gate each on their data, because
+synthesis loads them from the gate of ``coef_valid``'s next state: the
+nearest free NOR2, or AOI22 or OAI22 with joined pairs, and a buffer
+beside ``hold_acting``'s inverter with one more in each group of cuts, so
+that the inverter drives the enable root alone). Of the 572 spare gates and flip-flops
+(the 44 ties aside) 534 and 521 stay free, tied and open as in 1.3, and
 61 and 63 free gates remain within 40 um of the X and Y gain and phase
-registers of the 1.125 GHz layout, and 40 and 38 in the 1.25 GHz layout. The buffers form chains on the nets
+registers of the 1.125 GHz layout, and 39 and 37 in the 1.25 GHz layout. The buffers form chains on the nets
 from the hold and delivered registers to the acting register beside the
 coefficient enable, some 150 to 240 um long.
 

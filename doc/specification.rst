@@ -912,14 +912,16 @@ resized.
                                   ``~rst`` on two inputs
    coefficient load               INV of the acting QN and OR3 with ``row_arrival[1]`` QN at the
                                   enable tree's root; an INV keeps ``coef_valid`` on the old enable
-   data cut                       NOR2 of a data complement with ``hold_acting`` for each
+   data cut                       NOR2 of a data complement with ``hold_acting`` (or AOI22 or
+                                  OAI22 on joined pairs, whichever spare is nearest) for each
                                   coefficient register that synthesis loads from ``coef_valid``'s
-                                  gate (none at 1.125 GHz, 9 at 1.25 GHz)
+                                  gate (none at 1.125 GHz, 9 at 1.25 GHz); a BUF of
+                                  ``hold_acting`` beside its INV and one per group of cuts
    word selects                   NAND2 and NOR2 pairs of address bits 1 to 4, state bits 0 to 2
                                   and ``record_active``; NOR2 with state bit 3 and address bit 0
                                   (and hold); AND3 per select
    ID and CONTROL bit 2           one XOR2 or OR3 per ``rsp_data`` bit, at a flip point
-   long nets                      BUFx2 where a patch net spans more than 80 um
+   long nets                      BUFx2 where a patch net spans more than 40 um
    ============================== ================================================================
 
 The response word loads through logic whose enable arrives late, so the

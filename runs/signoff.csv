@@ -55,14 +55,14 @@ merbabu_ske_1g25_metal,die_area_um2,49231.1
 merbabu_ske_1g25_metal,die_aspect_ratio,1.97333
 merbabu_ske_1g25_metal,excepted_endpoints,210
 merbabu_ske_1g25_metal,exceptions,15
-merbabu_ske_1g25_metal,hold_slack_ns,0.008812
+merbabu_ske_1g25_metal,hold_slack_ns,0.009046
 merbabu_ske_1g25_metal,max_delays_ns,0.8
 merbabu_ske_1g25_metal,period_ns,0.8
-merbabu_ske_1g25_metal,power_mw,50.1038
-merbabu_ske_1g25_metal,setup_slack_ns,0.028314
+merbabu_ske_1g25_metal,power_mw,50.1035
+merbabu_ske_1g25_metal,setup_slack_ns,0.02831
 merbabu_ske_1g25_metal,synth_cells,71157
 merbabu_ske_1g25_metal,timed_endpoints,72842
-merbabu_ske_1g25_metal,wire_length_um,704426
+merbabu_ske_1g25_metal,wire_length_um,704002
 merbabu_ske_1g25_spare,bench_coef_latency_cycles,465
 merbabu_ske_1g25_spare,bench_cycles_per_burst,1024
 merbabu_ske_1g25_spare,cell_area_um2,13032.8
