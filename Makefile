@@ -198,14 +198,15 @@ pictures: $(FINAL_DIR)/done
 # for each the sign-off command, one at a time, and for each metal layout the
 # project's own checks of the targets that the command does not measure. The
 # 1.1 layout is built too, as the 1.3 sign-offs compare their footprint
-# with it. Every step runs; the target fails if any of them failed.
+# with it, and the 1.0.1 layout first, as the 1.1 ECO starts from it. Every
+# step runs; the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command,
 # SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff signoff-earlier
-signoff: eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built $(layout)-design) \
+signoff: gds eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built $(layout)-design) \
          $(foreach layout,$(METAL_LAYOUTS),$(layout)-synth $(layout)-views-built $(layout)-design)
 	status=0; \
 	for layout in $(METAL_LAYOUTS); do \
