@@ -54,12 +54,11 @@ reason = "the 1.25 GHz chip reuses the 1.125 GHz chip's floorplan, so the layout
 # Committed views
 # ------------------------------------------------------------------------------
 
-# From release 1.3 the views under views/1g25/ are those of this layout,
-# renewed by make 1g25_spare-views-update.
+# The views of release 1.3, those of this layout, stand at the release's
+# commit (6af97d9). From release 1.4 views/1g25/ holds the views of the
+# metal-only change of this layout, whose LEF equals that of 1.3 byte for
+# byte, so the LEF is still compared; its Liberty models, whose timing the
+# change moves, are not.
 [[rebuilt]]
 committed = "views/1g25/merbabu_ske.lef"
 built     = "build/1g25_spare/views/merbabu_ske.lef"
-
-[[rebuilt]]
-committed = "views/1g25/merbabu_ske_*.lib"
-built     = "build/1g25_spare/views/merbabu_ske_*.lib"

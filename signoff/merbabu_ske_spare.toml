@@ -55,12 +55,11 @@ reason = "the layout with spare cells replaces the 1.1 layout in the chip's floo
 # Committed views
 # ------------------------------------------------------------------------------
 
-# From release 1.3 the views under views/ are those of this layout, renewed
-# by make spare-views-update.
+# The views of release 1.3, those of this layout, stand at the release's
+# commit (6af97d9). From release 1.4 views/ holds the views of the metal-only
+# change of this layout, whose LEF equals that of 1.3 byte for byte, so the
+# LEF is still compared; its Liberty models, whose timing the change moves,
+# are not.
 [[rebuilt]]
 committed = "views/merbabu_ske.lef"
 built     = "build/spare/views/merbabu_ske.lef"
-
-[[rebuilt]]
-committed = "views/merbabu_ske_*.lib"
-built     = "build/spare/views/merbabu_ske_*.lib"
