@@ -59,6 +59,8 @@ instances.
    r24 5098fbb sign-off (FAIL, 3)    85,446       n/a    n/a   n/a   0        0     12,968    ``r24_metal_signoff``
    r24 7fd8a70 sign-off (FAIL, 1)    85,446       +28.3  0.0   +8.8  0        0     12,968    ``r24_metal_signoff``
    r25 c35d9d1 sign-off, PASS        85,446       +28.3  0.0   +9.0  0        0     12,968    ``r25_metal_1g25_signoff``
+   r26 12dc9c3 release 1.4, PASS     82,961       +21.8  0.0   +6.9  0        0     12,841    ``r26_release_14``
+   r26 12dc9c3 release 1.4, PASS     85,446       +28.3  0.0   +9.0  0        0     12,968    ``r26_release_14``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
@@ -74,7 +76,9 @@ and r24 the sign-off's. Their placed cells and area are those of the 1.3
 layouts, since no cell is added or moved. The first 1.25 GHz sign-off of
 r24 was stopped after three failed checks, before it wrote its figures; its
 second failed electrical alone. Row r25 is the third 1.25 GHz sign-off,
-which passed.
+which passed. Rows r26 are the clean-checkout release run of 1.4, the
+1.125 GHz metal-only layout first; its two 1.3 layouts, signed off in the
+same run, have the figures of runs r22 and r21.
 Rows r19 to r22 are the two layouts with spare cells of release 1.3,
 ``spare`` at 888.9 ps and ``1g25_spare`` at 800 ps. Runs r19 and r20 give
 the layout tool's own figures, except the second ``spare`` row of r20, which
