@@ -53,12 +53,13 @@ views. Beside ``make signoff``, ``make 1g25_spare-gds`` ran in the same
 clone from 45 s after its start (06:56:17 to 07:04:25), so that the 1.25 GHz
 1.3 layout was built while the 1.0.1 layout was; ``make signoff`` then
 found that stage up to date by content, and the hash check of that database
-passed. After the sign-offs of both metal-only layouts had begun, the final
-DEF and netlist of all six layouts and the LEF and four Liberty models of
-both metal-only layouts were compared with ``cmp`` against those of the
-working tree (runs r24 and r25), and came out byte for byte equal; the
-committed views under ``views/`` and ``views/1g25/`` equal the clone's
-built ones.
+passed. While the sign-offs ran, the final DEF and netlist of both
+metal-only layouts, of the 1.0.1 layout and of the 1.1 ECO layout were
+compared with ``cmp`` against those of the working tree (runs r24 and r25)
+and came out byte for byte equal, as did both metal-only LEFs; the four
+Liberty models of each metal-only layout built in the clone equal the
+committed ones under ``views/`` and ``views/1g25/``. The two 1.3 layouts
+are held to release 1.3 by their hash checks.
 
 .. table:: Sign-off figures of the four configurations
 
