@@ -47,9 +47,9 @@ Two earlier clean-checkout runs stopped before this one:
 Builds
 ======
 
-The release layout of 1.0.1, the ECO layout of 1.1, both layouts with spare
-cells of 1.3 and both metal-only layouts of 1.4 were built to GDS with their
-views. Beside ``make signoff``, ``make 1g25_spare-gds`` ran in the same
+The release layout of 1.0.1 and the ECO layout of 1.1 were built to GDS,
+and both layouts with spare cells of 1.3 and both metal-only layouts of 1.4
+to GDS with their views. Beside ``make signoff``, ``make 1g25_spare-gds`` ran in the same
 clone from 45 s after its start (06:56:17 to 07:04:25), so that the 1.25 GHz
 1.3 layout was built while the 1.0.1 layout was; ``make signoff`` then
 found that stage up to date by content, and the hash check of that database
