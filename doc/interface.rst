@@ -114,21 +114,31 @@ implemented ``LANES`` = 12 it is 465 cycles, as the specification's table of
 measured latency gives it, and the bench prints it as
 ``FIGURE coef_latency_cycles``.
 
-A ``slot_start`` starts a burst when ``CONTROL.enable`` is 1, no burst is in
-progress and the clk_smp domain is out of reset. A burst is in progress from
-its cycle ``S`` to its cycle ``P + L`` inclusive. A ``slot_start`` that comes
-while a burst is in progress is ignored and increments ``DROPPED_BURSTS``.
-A ``slot_start`` while ``CONTROL.enable`` is 0 is ignored and not counted.
-The tap is ignored outside the capture window. Bursts that start every 1,024
-cycles are all processed.
+A ``slot_start`` in cycle ``S`` is judged by ``CONTROL.enable`` and ``LEAD``
+in cycle ``S + 1``, and ``P = S + LEAD`` with that ``LEAD``. A write that
+takes effect at the edge that ends cycle ``S`` therefore already decides it.
+The ``slot_start`` starts a burst when enable is 1, no burst is in progress
+and the clk_smp domain is out of reset. A burst is in progress from its cycle
+``S`` to its cycle ``P + L`` inclusive. With enable at 1, a ``slot_start``
+that comes while a burst is in progress is ignored and increments
+``DROPPED_BURSTS``. With enable at 0, a ``slot_start`` is ignored and not
+counted. Clearing enable stops only new bursts, and a burst in progress
+completes and delivers its coefficients. The tap is ignored outside the
+capture window. Bursts that start every 1,024 cycles are all processed.
 
 The capture buffer holds two halves of 64 rows. The first burst after a
 reset of the clk_smp domain is captured into half 0, and each later burst
 into the other half from its predecessor. The idle half keeps the previous
 burst.
 
-A READ_MEM that waits for a burst to end sends its response header at once,
-and its data words follow once the rows have been read after the burst.
+A row access of a memory packet starts only in a cycle between bursts, and
+a ``slot_start`` that starts no burst does not hold it back. When each
+``slot_start`` comes in cycle ``P + L + 1`` of the burst before, no such
+cycle occurs, and a waiting memory packet holds every packet behind it,
+register writes included, until the bursts stop. Bursts 1,024 cycles apart
+leave at least 256 cycles between them. A READ_MEM that waits for a burst to
+end sends its response header at once, and its data words follow once the
+rows have been read after the burst.
 
 3 Estimation
 ============
@@ -274,17 +284,18 @@ bit ``b`` of sample ``s`` of tributary ``t``. Word ``w`` of a row is its bits
 ===========
 
 Registers are 32 bits wide, in the clk_smp domain, at addresses 0x00 to
-0x14. Unused bits read 0.
+0x14. Unused bits read 0, and writes to them are ignored.
 
 .. table:: Register map
 
-   ======= ================ ====== ============ ==================================================
+   ======= ================ ====== ============ ==============================================================
    address name             access reset        content
-   ======= ================ ====== ============ ==================================================
+   ======= ================ ====== ============ ==============================================================
    0x00    ID               R      0x534B4502   block identifier (section 5.1)
    0x01    CONTROL          R/W    0x00000002   [0] enable, [1] telemetry enable, [2] hold
-   0x02    LEAD             R/W    8            [7:0]; a value below 4 is stored as 4
-   0x03    STATUS           R      0            [0] burst in progress, [1] half of the last burst,
+   0x02    LEAD             R/W    8            [7:0]; a written [7:0] below 4 is stored as 4
+   0x03    STATUS           R      0            [0] burst in progress, cycles ``S + 2`` to ``P + L + 1``;
+                                                [1] capture half of the burst last started;
                                                 [2] telemetry record pending
    0x04    BURST_COUNT      R      0            bursts completed, wraps
    0x05    DROPPED_BURSTS   R      0            [15:0], saturates
@@ -297,12 +308,18 @@ Registers are 32 bits wide, in the clk_smp domain, at addresses 0x00 to
    0x12    GAIN_Y           R      0            sign-extended
    0x13    PHASE_Y          R      0            sign-extended
    0x14    SCRATCH          R/W    0            free for the host
-   ======= ================ ====== ============ ==================================================
+   ======= ================ ====== ============ ==============================================================
+
+``STATUS`` bit 0 reads 0 for one cycle between bursts that follow each other
+at once (each ``slot_start`` in cycle ``P + L + 1`` of the burst before), and
+bit 1 changes at the edge at which bit 0 rises.
 
 The result registers (0x04, 0x07 to 0x13) change together within ten cycles
 after the cycle in which ``coef_valid`` is high. While a telemetry record is
 being written into the output queue they wait for its end, so a record and the
-registers never disagree.
+registers never disagree. A READ_REG reads its registers one at a time, and
+one that spans the change can return its first registers from the old set
+and the rest from the new.
 
 5.1 Coefficient hold
 --------------------
@@ -384,7 +401,8 @@ write is not written; either sets the status, and count gives what was
 written. A read whose range leaves the map, or whose packet is not exactly
 two words, returns the header alone with status ADDRESS or LENGTH. A response
 follows the command's last word, and responses leave in the order of their
-commands.
+commands. A WRITE_MEM that waits for a burst is answered once its rows are
+written.
 
 6.1 Telemetry record
 --------------------
@@ -400,14 +418,15 @@ record of nine words on the output stream.
    0    ``{0xC0, BURST_COUNT[7:0], 0x00, 0x08}``, the count including this burst
    1    ``D_t[7:0]`` in bits ``8t+7`` to ``8t``
    2-5  reported score of tributary 0 to 3, sign-extended
-   6    gain X in [27:16], phase X in [11:0]
-   7    gain Y in [27:16], phase Y in [11:0]
+   6    gain X in [27:16], phase X in [11:0], other bits 0
+   7    gain Y in [27:16], phase Y in [11:0], other bits 0
    8    ``{LAST_LATENCY[15:0], DROPPED_RECORDS[7:0], DROPPED_BURSTS[7:0]}``
    ==== ================================================================
 
 Counts in word 8 are the registers' low bytes at the moment the record
-becomes pending. ``CONTROL`` bit 1 is sampled at that moment too. Packets never
-interleave on the output stream. A record becomes pending at ``coef_valid``,
+becomes pending, and ``DROPPED_RECORDS`` already counts the record that this
+one replaces at that moment. ``CONTROL`` bit 1 is sampled at that moment too.
+Packets never interleave on the output stream. A record becomes pending at ``coef_valid``,
 and is sent whole as soon as nine words fit in the output queue and no
 response is under way; a pending record goes ahead of responses that have
 not started. When a newer record becomes pending, a record still pending is
@@ -429,8 +448,8 @@ the output stream.
                                                         they are at that time
    ``slot_start`` before the previous burst has ended   ignored, ``DROPPED_BURSTS`` increments
    output queue full at ``coef_valid``                  record pending; replaced and counted by a newer one
-   register read or write during a burst                performed at once; result registers change only at
-                                                        ``coef_valid``
+   register read or write during a burst                performed at once unless a memory packet waits ahead
+                                                        of it; result registers change only at ``coef_valid``
    ``CONTROL`` write taking effect at the edge that     decides that burst: with hold written 1 the outputs
    starts cycle ``P + L - 2`` of a burst                keep their set, with hold written 0 they take the
                                                         burst's set
@@ -471,9 +490,30 @@ enable registers and latches, the FIFO clear and its handshake.
                                          ``pkt_out_last``, before any new packet
    ===================================== =============================================== ==============================================
 
+Where ``rst_mgmt_n`` overlaps ``rst_smp_n``, the ``rst_mgmt_n`` column
+applies to both packet rows, and no 0xEE000000 is sent. A telemetry record
+that becomes pending while ``rst_mgmt_n`` is low is either sent after the
+reset or dropped and counted.
+
+The ports show a reset from the rising edges below, counted on the port's
+clock from the fall of the pin.
+
+.. table:: Edges at which the ports show a reset
+
+   =================================== ============= ========== ==========================================================
+   port                                pin           clock      from the fall of the pin
+   =================================== ============= ========== ==========================================================
+   ``coef_valid``                      rst_smp_n     clk_smp    can still rise at the second edge with the whole set of its
+                                                                burst, and rises at no later edge
+   coefficient outputs                 rst_smp_n     clk_smp    0 from the fourth edge, or from the third when the output
+                                                                region's gate is open
+   ``pkt_in_ready``, ``pkt_out_valid`` either        clk_mgmt   a word can still move at the second edge, and none moves at
+                                                                the third or a later edge until the release
+   =================================== ============= ========== ==========================================================
+
 The management fabric is reset together with ``rst_mgmt_n``, and after it
-both sides start at a packet boundary. A ``slot_start`` in the first three
-clk_smp cycles after ``rst_smp_n`` rises is ignored; from the fifth cycle on
-it is accepted. ``pkt_in_ready`` can rise no earlier than the second
-clk_mgmt cycle after the later release, and rises within 12 clk_mgmt cycles
-of it while the output stream is not full.
+both sides start at a packet boundary. Because ``rst_smp_n`` clears
+``CONTROL.enable``, no ``slot_start`` is accepted after it until enable is
+written 1. After the later release no word moves on either packet stream
+before the third rising clk_mgmt edge, and ``pkt_in_ready`` rises within 12
+clk_mgmt cycles of the release while the output stream is not full.

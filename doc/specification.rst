@@ -384,9 +384,9 @@ The bank gate opens on the cycle after the sequencer registers search-start.
 What each reset does is stated in the interface specification, section 8.
 Each of ``rst_smp_n`` and ``rst_mgmt_n`` is brought into both domains by a
 two-stage synchronizer (``ske_sync``) that carries assertion and release
-alike. These four synchronizers are the only flip-flops left off the scan
-chains, and no flip-flop has an asynchronous reset. Flip-flops with a reset
-have a synchronous one, and every gate enable, regional or local, includes its
+alike. The synchronizers are left off the scan chains (section 9), and no
+flip-flop has an asynchronous reset. Flip-flops with a reset have a
+synchronous one, and every gate enable, regional or local, includes its
 domain's synchronized reset, so a reset reaches flip-flops whose gate was
 closed. A reset of either domain clears both halves of both FIFOs.
 
@@ -535,8 +535,11 @@ block's 2%, and the chip budget must leave room for it.
 9 Test
 ======
 
-Every flip-flop but the 48 of the synchronizers (reset and FIFO pointers) is
-a scan flip-flop. The scan swap is made on the database after the floorplan,
+Every flip-flop of the synthesized netlist but the 48 of the synchronizers
+(reset and FIFO pointers) is a scan flip-flop. The spare flip-flops of
+section 13, the three that release 1.4 uses for the hold logic (section 14.1)
+among them, are on no chain either, because the spare type has no scan
+input. The scan swap is made on the database after the floorplan,
 and the chains are stitched by location after the first global placement
 into 16 chains of about equal length. No chain mixes the clk_smp and clk_mgmt trees, so no
 lock-up latch is needed, and the chains are divided between the trees in
@@ -963,6 +966,6 @@ against the metal netlist differing at exactly the change's points
 (``metal-diff``, with its failing case), scan shift through every chain,
 four-state reset reading CONTROL, the chip route trial, the spare figure
 with the spares used and free and its failing cases, and the slew of every
-net held by case analysis with its failing case. The three new flip-flops
-are on no scan chain, since the spare type has no scan input, so a
-manufacturing test does not load or observe them directly.
+net held by case analysis with its failing case. The hold flip-flops are on
+no scan chain (section 9), so a manufacturing test does not load or observe
+them directly.

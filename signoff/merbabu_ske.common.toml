@@ -66,7 +66,7 @@ reason = "Gray-coded FIFO pointers, one bit changes a step, each bit through two
 scheme = "qualified"
 from   = ["u_packet.u_in_fifo.store", "u_packet.u_out_fifo.store"]
 to     = ["u_packet.cmd_data", "u_packet.cmd_last", "u_packet.pkt_out_data", "u_packet.pkt_out_last"]
-reason = "FIFO words, read only behind the synchronized write pointer of the same FIFO"
+reason = "FIFO words, which cmd_data, cmd_last and pkt_out_last take only behind the synchronized write pointer of the same FIFO, while pkt_out_data is loaded whenever the output register is free, also from an empty FIFO and so while a word is written, and is offered only with pkt_out_valid, which rises from the synchronized write pointer"
 
 # ------------------------------------------------------------------------------
 # Coverage
