@@ -32,9 +32,14 @@ def cut(source, copy, pattern, count):
         if kinds:
             registers[name] = (instance, kinds)
             points += [f"{name}:{kind}" for kind in kinds]
+
+    # Output ports, named bare as the checker names them, each driven by one
+    # cell pin and read by nothing else
+    ports = [name for name in re.findall(r"^\s*output\s+(\w+)\s*;", text, re.M) if pattern.fullmatch(name)]
+    points += ports
     points.sort()
     if len(points) != count:
-        sys.exit(f"{source}: {len(points)} register pins match, {count} expected")
+        sys.exit(f"{source}: {len(points)} register pins and ports match, {count} expected")
 
     # Each pin gets its own bit, in point order, so both designs agree.
     bits = {point: index for index, point in enumerate(points)}
@@ -51,11 +56,22 @@ def cut(source, copy, pattern, count):
     pieces.append(text[position:])
     text = "".join(pieces)
 
+    # A cut port's driver moves to a wire of its own, and the port reads the
+    # cut bit.
+    for name in ports:
+        connections = re.findall(rf"\.\w+\({name}\)", text)
+        if len(connections) != 1 or re.search(rf"^\s*assign\b[^;]*\b{name}\b", text, re.M):
+            sys.exit(f"{source}: port {name} has {len(connections)} cell pins and must have one driver alone")
+        text = re.sub(rf"(\.\w+\(){name}\)", rf"\g<1>{PORT}_{name})", text)
+        text = re.sub(r"\n(\s*)endmodule", f"\n  assign {name} = {PORT}[{bits[name]}];"
+                      r"\n\1endmodule", text, count=1)
+
     # New input port
     header = re.search(r"^\s*module\s+\S+\s*\(", text, re.M)
     end = text.index(");", header.end()) + 2
+    wires = "".join(f"\n wire {PORT}_{name};" for name in ports)
     text = (f"{text[:header.end()]}{PORT},\n    {text[header.end():end]}\n"
-            f" input [{count - 1}:0] {PORT};{text[end:]}")
+            f" input [{count - 1}:0] {PORT};{wires}{text[end:]}")
 
     with open(copy, "w") as netlist:
         netlist.write(text)

@@ -1,38 +1,54 @@
 # ==============================================================================
-# metal_equiv.mk : 1.3 netlist against the metal-only netlist
+# metal_equiv.mk : base netlist against the metal-only netlist
 # ==============================================================================
 
 METAL_DIFF_DIR      := $(BUILD)/equiv_diff
 METAL_CASE_DIR      := $(BUILD)/equiv_diff_case
-METAL_BASE_NETLIST   = $(METAL_BASE)/final/$(DESIGN_NAME).v
+METAL_BASE_NETLIST   = $(METAL_BASE)/$(METAL_BASE_STAGE)/$(DESIGN_NAME).v
 METAL_NETLIST        = $(BUILD)/patched/$(DESIGN_NAME).v
 METAL_SPARES_USED    = $(BUILD)/patch/spares_used.rpt
+
+metal_space := $(subst ,, )
+metal_join   = $(subst $(metal_space),|,$(strip $(1)))
 
 # ------------------------------------------------------------------------------
 # Points that the change may alter
 # ------------------------------------------------------------------------------
 
-# Spare flip-flops of the change, by gate name in spares_used.rpt
-METAL_SPARE_GATES   := hold_n delivered_n acting_n
-METAL_SPARE_FLOPS    = $(shell awk -v gates="$(METAL_SPARE_GATES)" \
-                           'BEGIN { split(gates, names); for (i in names) wanted[names[i]] = 1 } \
-                            $$1 in wanted { print $$2 }' $(METAL_SPARES_USED) 2> /dev/null)
+ifneq ($(filter mend 1g25_mend,$(GRADE)),)
 
-metal_space := $(subst ,, )
-metal_join   = $(subst $(metal_space),|,$(strip $(1)))
+# Release 1.5 against 1.4: the port and the handshake read the gated valid,
+# and every register that mem_start loads sees the qualified strobe. No
+# spare flip-flop is used.
+METAL_SPARE_GATES         :=
+metal_points_stream       := (pkt_out_valid|u_packet\.out_open\$$_[A-Z0-9_]+:data)
+metal_count_stream        := 2
+metal_points_access       := u_sequencer\.(mem_active|reference_go\[[0-3]\]|table_req|score_go|capture_go|mem_capture|mem_bank|mem_refine)\$$_[A-Z0-9_]+:data
+metal_count_access        := 11
+METAL_DIFF_GROUPS         := stream access
 
-# The spare flip-flops were tied in release 1.3, so both their clock and their
-# data point differ.
+else
+
+# Release 1.4 against 1.3. The spare flip-flops were tied in release 1.3, so
+# both their clock and their data point differ.
+METAL_SPARE_GATES         := hold_n delivered_n acting_n
 metal_points_coefficients := u_coefgen\.coef_(delay|taps|gain|phase)\[[0-9]+\]\$$_DFFE_PP_:data
 metal_count_coefficients  := 312
 metal_points_response     := u_command\.rsp_data\[[0-2]\]\$$_DFFE_PP_:data
 metal_count_response      := 3
 metal_points_spares        = ($(call metal_join,$(METAL_SPARE_FLOPS))):(clock|data)
 metal_count_spares        := 6
+METAL_DIFF_GROUPS         := coefficients response spares
 
-METAL_DIFF_GROUPS := coefficients response spares
+endif
+
+# Spare flip-flops of the change, by gate name in spares_used.rpt
+METAL_SPARE_FLOPS    = $(shell awk -v gates="$(METAL_SPARE_GATES)" \
+                           'BEGIN { split(gates, names); for (i in names) wanted[names[i]] = 1 } \
+                            $$1 in wanted { print $$2 }' $(METAL_SPARES_USED) 2> /dev/null)
+
 METAL_DIFF_POINTS  = $(call metal_join,$(foreach group,$(METAL_DIFF_GROUPS),($(metal_points_$(group)))))
-METAL_DIFF_COUNT   = $(shell expr $(metal_count_coefficients) + $(metal_count_response) + $(metal_count_spares))
+METAL_DIFF_COUNT   = $(shell expr $(foreach group,$(METAL_DIFF_GROUPS),$(metal_count_$(group)) +) 0)
 
 # $(call metal_others,GROUP): pattern and count of the points outside GROUP
 metal_others       = $(call metal_join,$(foreach group,$(filter-out $(1),$(METAL_DIFF_GROUPS)),($(metal_points_$(group)))))
@@ -50,11 +66,12 @@ METAL_CASE_REGISTER := u_command.rsp_data[3]$$_DFFE_PP_
 # The layouts are never built from here, so a missing input, or a metal
 # layout without its stamp, stops the target.
 define metal_diff_inputs
-	@test -n "$(METAL_BASE)" || { echo "$@: run with GRADE=metal or GRADE=1g25_metal"; exit 1; }
+	@test -n "$(METAL_BASE)" || { echo "$@: run with GRADE=metal, 1g25_metal, mend or 1g25_mend"; exit 1; }
 	@for file in $(METAL_BASE_NETLIST) $(BUILD)/patched/done $(METAL_NETLIST) $(METAL_SPARES_USED); do \
 	    test -f $$file || { echo "$@: $$file is missing, make $(GRADE)-layout builds it"; exit 1; }; \
 	done
-	@test $(words $(METAL_SPARE_FLOPS)) -eq 3 && ! printf '%s\n' $(METAL_SPARE_FLOPS) | grep -qvE '^spare_[0-9]+_00_dffhqnx1$$' \
+	@test $(words $(METAL_SPARE_FLOPS)) -eq $(words $(METAL_SPARE_GATES)) \
+	    && ! printf '%s\n' $(METAL_SPARE_FLOPS) | grep -qvE '^(spare_[0-9]+_00_dffhqnx1)?$$' \
 	    || { echo "$@: $(METAL_SPARES_USED) names '$(METAL_SPARE_FLOPS)' for $(METAL_SPARE_GATES)"; exit 1; }
 endef
 
@@ -84,9 +101,8 @@ metal_group_run = $(call metal_diff_run,$(1),$(2),$(call metal_others,$(2)),$(ca
 # groups cut.
 define metal_diff_steps
 	$(call metal_diff_run,$(1),rest,$(METAL_DIFF_POINTS),$(METAL_DIFF_COUNT))
-	$(call metal_group_run,$(1),coefficients)
-	$(call metal_group_run,$(1),response)
-	$(call metal_group_run,$(1),spares)
+	$(foreach group,$(METAL_DIFF_GROUPS),$(call metal_group_run,$(1),$(group))
+	)
 	grep -h "Verdict:" $(foreach run,rest $(METAL_DIFF_GROUPS),$(BUILD)/$(1)/$(run)/eqcheck.out)
 endef
 
@@ -96,7 +112,7 @@ metal_diff_judge = python3 tools/equiv_points.py $(BUILD)/$(1)/rest/cut.txt $(BU
                        '$(METAL_DIFF_POINTS)' $(METAL_DIFF_COUNT)
 
 # ------------------------------------------------------------------------------
-# Release 1.3 netlist against the metal netlist
+# Base netlist against the metal netlist
 # ------------------------------------------------------------------------------
 
 metal-diff: metal-diff-case
