@@ -157,6 +157,7 @@ include flow/spare.mk
 include flow/spare_figure.mk
 include flow/held_slew.mk
 include eco/metal.mk
+include eco/mend.mk
 include tools/metal_equiv.mk
 
 # ------------------------------------------------------------------------------
@@ -193,20 +194,35 @@ pictures: $(FINAL_DIR)/done
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.4: the two released 1.3 layouts, each checked against its
-# committed hashes, and their metal-only changes, each to GDS and views, then
-# for each the sign-off command, one at a time, and for each metal layout the
-# project's own checks of the targets that the command does not measure. The
-# 1.1 layout is built too, as the 1.3 sign-offs compare their footprint
-# with it, and the 1.0.1 layout first, as the 1.1 ECO starts from it. Every
-# step runs; the target fails if any of them failed.
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command,
-# SIGNOFF_JOBS its job count.
+# Release 1.5: both metal-only layouts of the mends, each with the 1.4
+# layout that it changes and the 1.3 layout below that checked against
+# their committed hashes, to GDS and views, then for each the sign-off
+# command, one at a time, and the project's own checks of the targets that
+# the command does not measure. Every step runs; the target fails if any of
+# them failed. SIGNOFF_FLAGS passes --record or --release to the sign-off
+# command, SIGNOFF_JOBS its job count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: signoff signoff-earlier
-signoff: gds eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built $(layout)-design) \
+.PHONY: signoff signoff-14 signoff-earlier
+signoff: $(foreach layout,$(MEND_LAYOUTS),$(layout)-synth $(layout)-views-built $(layout)-design)
+	status=0; \
+	for layout in $(METAL_LAYOUTS) $(MEND_LAYOUTS); do \
+	    $(MAKE) --no-print-directory $$layout-base-check || status=1; \
+	done; \
+	for layout in $(MEND_LAYOUTS); do \
+	    signoff run signoff/$(DESIGN_NAME)_$$layout.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for layout in $(MEND_LAYOUTS); do \
+	    $(MAKE) --no-print-directory $$layout-checks || status=1; \
+	done; \
+	exit $$status
+
+# The sign-offs of both 1.3 layouts and both metal-only layouts of 1.4, and
+# the own checks of the latter, as release 1.4 ran them (run r26). The 1.1
+# layout is built too, as the 1.3 sign-offs compare their footprint with it,
+# and the 1.0.1 layout first, as the 1.1 ECO starts from it.
+signoff-14: gds eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built $(layout)-design) \
          $(foreach layout,$(METAL_LAYOUTS),$(layout)-synth $(layout)-views-built $(layout)-design)
 	status=0; \
 	for layout in $(METAL_LAYOUTS); do \
@@ -222,8 +238,8 @@ signoff: gds eco-layout $(foreach layout,$(SPARE_LAYOUTS),$(layout)-views-built 
 
 # The sign-offs of the release layout of 1.0.1 and its saturation ECO of
 # 1.1, and the own checks of these and of both 1.3 layouts, as release 1.3
-# ran them (run r22). Release 1.4 leaves them out of make signoff, which
-# keeps the 1.3 sign-offs, so that it stays within about four hours.
+# ran them (run r22). Release 1.4 left them out of make signoff, so that it
+# stayed within about four hours.
 signoff-earlier: gds views-built eco-synth eco-layout eco-views-built eco-design \
          spare-views-built spare-design 1g25_spare-views-built 1g25_spare-design
 	status=0; \

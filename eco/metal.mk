@@ -97,19 +97,22 @@ hold-test: $(HOLD_SRC)/done
 
 ifneq ($(METAL_BASE),)
 
-METAL_PATCH_DIR  := $(BUILD)/patch
-METAL_FINAL_DIR  := $(BUILD)/patched
-METAL_BASE_FILES := $(foreach type,odb def v spef gds,$(METAL_BASE)/final/$(DESIGN_NAME).$(type))
+METAL_PATCH_DIR    := $(BUILD)/patch
+METAL_FINAL_DIR    := $(BUILD)/patched
+METAL_BASE_STAGE   ?= final
+METAL_BASE_RELEASE ?= 1.3
+METAL_SCRIPT       ?= flow/metal.tcl
+METAL_BASE_FILES   := $(foreach type,odb def v spef gds,$(METAL_BASE)/$(METAL_BASE_STAGE)/$(DESIGN_NAME).$(type))
 METAL_SETTINGS    = METAL_LAYERS=$(METAL_LAYERS) METAL_BUFFER_SPAN=$(METAL_BUFFER_SPAN)
 
 .PHONY: patch-base-check patch-route patch-layout
 
-# The released base layers: the 1.3 database as built by this checkout must
+# The released base layers: the base database as built by this checkout must
 # equal the one released, byte for byte, with the GDS compared without its
 # record dates.
 define metal_base_check
 	python3 scripts/database_hash.py $(METAL_BASE_FILES) | diff <(grep -v '^#' $(METAL_BASE_HASHES)) - \
-	    && echo "$(METAL_BASE): $(words $(METAL_BASE_FILES)) files equal those of release 1.3"
+	    && echo "$(METAL_BASE): $(words $(METAL_BASE_FILES)) files equal those of release $(METAL_BASE_RELEASE)"
 endef
 
 patch-base-check:
@@ -120,7 +123,7 @@ patch-layout: $(METAL_FINAL_DIR)/done
 
 $(METAL_PATCH_DIR)/inputs.sha: FORCE | build
 	@for file in $(METAL_BASE_FILES); do test -f $$file || { echo "metal: $$file is missing"; exit 1; }; done
-	$(call stamp,$(METAL_BASE_FILES) $(METAL_BASE_HASHES) $(SDC_FILES) flow/setup.tcl flow/metal.tcl flow/metal_route.tcl \
+	$(call stamp,$(METAL_BASE_FILES) $(METAL_BASE_HASHES) $(SDC_FILES) flow/setup.tcl $(METAL_SCRIPT) flow/metal_route.tcl \
 	    scripts/def_splice.py $(SETTINGS),$(STAGE_SETTINGS) $(METAL_SETTINGS))
 
 $(METAL_FINAL_DIR)/inputs.sha: $(METAL_PATCH_DIR)/done FORCE | build
@@ -135,9 +138,9 @@ $(METAL_PATCH_DIR)/done: $(METAL_PATCH_DIR)/inputs.sha
 	rm -f $@
 	$(metal_base_check)
 	mkdir -p $(METAL_FINAL_DIR)
-	BASE_DB=$(METAL_BASE)/final/$(DESIGN_NAME).odb BASE_SPEF=$(METAL_BASE)/final/$(DESIGN_NAME).spef \
-	    RESULT_DIR=$(METAL_PATCH_DIR) \
-	    $(call lay_out,flow/metal.tcl) > $(METAL_PATCH_DIR)/metal.log 2>&1 || $(call failed,$(METAL_PATCH_DIR)/metal.log)
+	BASE_DB=$(METAL_BASE)/$(METAL_BASE_STAGE)/$(DESIGN_NAME).odb \
+	    BASE_SPEF=$(METAL_BASE)/$(METAL_BASE_STAGE)/$(DESIGN_NAME).spef RESULT_DIR=$(METAL_PATCH_DIR) \
+	    $(call lay_out,$(METAL_SCRIPT)) > $(METAL_PATCH_DIR)/metal.log 2>&1 || $(call failed,$(METAL_PATCH_DIR)/metal.log)
 	RESULT_DIR=$(METAL_PATCH_DIR) $(call lay_out,flow/metal_route.tcl) > $(METAL_PATCH_DIR)/route.log 2>&1 \
 	    || $(call failed,$(METAL_PATCH_DIR)/route.log)
 	python3 scripts/def_splice.py --nets-only $(METAL_PATCH_DIR)/patched.def $(METAL_PATCH_DIR)/patch_routed.def \
@@ -162,14 +165,24 @@ endif
 
 metal_dir_metal           := build/metal
 metal_dir_1g25_metal      := build/1g25_metal
-metal_from_metal          := spare
-metal_from_1g25_metal     := 1g25_spare
 metal_period_metal        := 0.8889
 metal_period_1g25_metal   := 0.800
 metal_sdc_metal           := merbabu_ske
 metal_sdc_1g25_metal      := merbabu_ske_1g25
 metal_picture_metal       := doc/figures/layout_routed_metal.png
 metal_picture_1g25_metal  := doc/figures/layout_routed_1g25_metal.png
+metal_rtl_metal           := hold-rtl
+metal_rtl_1g25_metal      := hold-rtl
+metal_source_metal        := $(HOLD_DIR)/design.json
+metal_source_1g25_metal   := $(HOLD_DIR)/design.json
+metal_base_metal          := spare-gds
+metal_base_1g25_metal     := 1g25_spare-gds
+metal_scan_metal          := build/spare/place/scan_chains.txt
+metal_scan_1g25_metal     := build/1g25_spare/place/scan_chains.txt
+metal_names_metal         := build/metal/patch/spares_used.rpt
+metal_names_1g25_metal    := build/1g25_metal/patch/spares_used.rpt
+metal_renames_metal       :=
+metal_renames_1g25_metal  :=
 
 # $(call metal_targets,NAME)
 define metal_targets
@@ -178,13 +191,13 @@ define metal_targets
 
 # The patched RTL synthesized with the layout's own settings, for the
 # sign-off's equivalence check and the own proof's hints.
-$(1)-synth: hold-rtl
+$(1)-synth: $(metal_rtl_$(1))
 	$$(MAKE) --no-print-directory GRADE=$(1) synth
 
 $(1)-base-check:
 	$$(MAKE) --no-print-directory GRADE=$(1) patch-base-check
 
-$(1)-layout: $(metal_from_$(1))-gds
+$(1)-layout: $(metal_base_$(1))
 	$$(MAKE) --no-print-directory GRADE=$(1) patch-layout
 
 $(1)-views: $(1)-layout
@@ -196,11 +209,11 @@ $(1)-views-built: $(1)-layout
 $(1)-views-update: $(1)-views-built
 	$$(MAKE) --no-print-directory GRADE=$(1) views-update VIEW_FROM=$(metal_dir_$(1))/patched
 
-# The description of release 1.4 with the layout's clk_smp period, every
+# The description of the layout's release with its clk_smp period, every
 # bench run at that period, and its flow entry.
 $(1)-design: $(metal_dir_$(1))/design.json
 
-$(metal_dir_$(1))/design.json: $(HOLD_DIR)/design.json
+$(metal_dir_$(1))/design.json: $(metal_source_$(1))
 	mkdir -p $$(@D)
 	$$(ECO_PYTHON) -c 'import json, sys; \
 	    source, target, period, config, sdc = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4], sys.argv[5]; \
@@ -240,14 +253,14 @@ $(1)-checks: $(1)-views-built $(1)-design
 	    > $(metal_dir_$(1))/checks/design_figures.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|FIGURE)" $(metal_dir_$(1))/checks/design_figures.log; \
 	grep -E "^(SS|FF|[0-9]+ passed)" $(metal_dir_$(1))/patched/clock.rpt || status=1; \
-	python3 scripts/name_spares.py $(metal_dir_$(1))/patch/spares_used.rpt $(metal_dir_$(1))/patched/$$(DESIGN_NAME).v \
-	    $(metal_dir_$(1))/patched/$$(DESIGN_NAME)_named.v || status=1; \
+	python3 scripts/name_spares.py $(metal_names_$(1)) $(metal_dir_$(1))/patched/$$(DESIGN_NAME).v \
+	    $(metal_dir_$(1))/patched/$$(DESIGN_NAME)_named.v $(metal_renames_$(1)) || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) equiv EQUIV_NETLIST=$(metal_dir_$(1))/patched/$$(DESIGN_NAME)_named.v \
 	    EQUIV_STAGE=$(metal_dir_$(1))/patched/done || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) metal-diff-case metal-diff || status=1; \
 	$$(MAKE) --no-print-directory GRADE=$(1) scan-sim fourstate-sim SIM_DIR=$(metal_dir_$(1))/sim \
 	    SIM_NETLIST=$(metal_dir_$(1))/patched/$$(DESIGN_NAME).v \
-	    SCAN_LISTING=build/$(metal_from_$(1))/place/scan_chains.txt || status=1; \
+	    SCAN_LISTING=$(metal_scan_$(1)) || status=1; \
 	$$(MAKE) --no-print-directory chip-trial CHIP_TRIAL_DIR=$(metal_dir_$(1))/chip_trial \
 	    CHIP_TRIAL_LEF=$(metal_dir_$(1))/views/$$(DESIGN_NAME).lef || status=1; \
 	$$(MAKE) --no-print-directory spare-figure SPARE_DEF=$(metal_dir_$(1))/patched/$$(DESIGN_NAME).def || status=1; \

@@ -5,7 +5,9 @@
 """Copy a netlist, renaming each spare flip-flop that the metal-only change
 used to the name that synthesis gives its register in the patched RTL, so
 that a proof pairs the registers by name. The spares come from the change's
-spares_used.rpt by gate name; each must occur exactly once as an instance."""
+spares_used.rpt by gate name. Further OLD=NEW arguments rename registers
+whose RTL name the change altered. Each name must occur exactly once as an
+instance."""
 
 import re
 import sys
@@ -18,9 +20,9 @@ REGISTERS = {
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: name_spares.py SPARES_USED.rpt IN.v OUT.v")
-    report, source, target = sys.argv[1:]
+    if len(sys.argv) < 4:
+        raise SystemExit("usage: name_spares.py SPARES_USED.rpt IN.v OUT.v [OLD=NEW ...]")
+    report, source, target = sys.argv[1:4]
     spares = {}
     for line in open(report):
         fields = line.split()
@@ -28,6 +30,12 @@ def main():
             spares[fields[1]] = REGISTERS[fields[0]]
     if len(spares) != len(REGISTERS):
         raise SystemExit(f"{report}: {len(spares)} of {len(REGISTERS)} spare flip-flops listed")
+
+    for rename in sys.argv[4:]:
+        old, separator, new = rename.partition("=")
+        if not separator or not old or not new:
+            raise SystemExit(f"name_spares: rename '{rename}' is not OLD=NEW")
+        spares["\\" + old] = new
 
     text = open(source).read()
     for spare, register in spares.items():

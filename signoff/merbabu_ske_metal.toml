@@ -78,11 +78,10 @@ max    = 75
 # Committed views
 # ------------------------------------------------------------------------------
 
-# From release 1.4 the views under views/ are those of this layout.
+# The views of release 1.4, those of this layout, stand at commit 3c15d9e.
+# From release 1.5 views/ holds the views of the mends of this layout,
+# whose LEF equals that of 1.4 byte for byte, so the LEF is still compared;
+# its Liberty models, whose timing the mends move, are not.
 [[rebuilt]]
 committed = "views/merbabu_ske.lef"
 built     = "build/metal/views/merbabu_ske.lef"
-
-[[rebuilt]]
-committed = "views/merbabu_ske_*.lib"
-built     = "build/metal/views/merbabu_ske_*.lib"
