@@ -24,12 +24,16 @@ before any work on the grade, and rows 24 to 26 in the plan of the spare cells
 (specification, section 13), before any work on the spares. Rows 27 to 31 were
 found in the plan of the metal-only change of release 1.4 (specification,
 section 14), before any work on it, row 32 in the first routed trials of that
-change and row 33 in its first sign-off at 1.25 GHz. Bench runs are named by
+change and row 33 in its first sign-off at 1.25 GHz. Rows 34 and 35 were
+found in the function of release 1.4 and are mended in metal alone in
+release 1.5 (specification, section 15). Bench runs are named by
 their plusarg. In the bench of release 1.4 (``eco/hold_bench.patch``) the
 cases iq_skew, delay_edges, lead_max and walk run one after another in the
 single run +test=delay_cases, so that the three hold runs fit the sign-off's
 twelve; a row that names one of those four is covered there by
-+test=delay_cases.
++test=delay_cases. In the bench of release 1.5 (``eco/mend_bench.patch``)
+the case reset_sweep runs after rst_smp in the run +test=rst_smp, and the
+case strobe_disabled after memories in the run +test=memories.
 
 .. list-table:: Failing cases
    :header-rows: 1
@@ -431,6 +435,34 @@ twelve; a row that names one of those four is covered there by
      - the sign-off's equiv, rtl and gatesim checks of the 1.25 GHz metal
        configuration, which failed on the 9 registers (run r24); the own
        proof against the patched RTL
+   * - 34
+     - ``rst_smp_n`` alone falls so that the last word of a response is
+       offered from the second clk_mgmt edge after the fall, with
+       ``pkt_out_ready`` high. ``pkt_out_valid`` was cleared by the link
+       reset one edge after ``pkt_in_ready`` fell, so that word moved at the
+       third edge, while the terminator flag was set from the registered
+       open flag, which did not yet count it. A whole response was then
+       followed by a one-word packet 0xEE000000, in 5 of 24 resets of a
+       sweep.
+     - high
+     - Fixed in release 1.5. The port's valid and the handshake read the
+       valid register gated by the link reset, so no word moves from the
+       third edge, and a cut packet is ended by the terminator (interface
+       specification, section 8).
+     - the bench case reset_sweep, in the run rst_smp, and the reset window
+       check of every reset run, which fail on the 1.4 RTL (make
+       mend-case-old)
+   * - 35
+     - ``slot_start`` is held high while ``CONTROL.enable`` is 0, and a
+       READ_MEM, a WRITE_MEM and a READ_REG follow. The row access waited
+       for the registered strobe to fall whether or not enable let it start
+       a burst, so none of the three was answered while the strobe stayed
+       high.
+     - high
+     - Fixed in release 1.5. Only a strobe that enable lets start a burst
+       holds a row access back (interface specification, section 2).
+     - the bench case strobe_disabled, in the run memories, which fails on
+       the 1.4 RTL (make mend-case-old)
 
 2 Flow checks
 =============

@@ -20,7 +20,7 @@ marked as estimates rest on the macros' typical-only views.
 The block is delivered as the views below, all built by ``make views`` from
 the final database into ``build/views``, each corner and mode in a session of
 its own. The LEF and the four Liberty files of the current hand-offs, the
-layouts with spare cells of release 1.3 (section 11), are committed under
+metal-only layouts of release 1.5 (section 13), are committed under
 ``views/`` and ``views/1g25/``, and their sign-offs hold those copies equal
 to the ones just built.
 GDS, netlist and SPEF are built, never committed.
@@ -537,9 +537,13 @@ same command gave SIGNOFF PASS for all three layouts, and every own check of
 each passed (run r18). Release 1.3 replaces both hand-offs with layouts that
 hold spare cells (section 11), and from a clean checkout of 6af97d9 the same
 command gave SIGNOFF PASS for all four layouts with every own check passed
-(run r22); its views are under ``views/`` and
-``views/1g25/``, and those of 1.1 and 1.2 stand at their release commits.
-Each release and what changed in it are listed below.
+(run r22). Release 1.4 adds the coefficient hold in metal alone on both
+1.3 layouts (section 12), and from a clean checkout of 12dc9c3 the same
+command gave SIGNOFF PASS for the 1.3 and 1.4 layouts with every own check
+passed (run r26). Release 1.5 mends the output stream and the strobe in
+metal alone on both 1.4 layouts (section 13). Its views are under ``views/``
+and ``views/1g25/``, and those of earlier releases stand at their release
+commits. Each release and what changed in it are listed below.
 
 .. table:: Releases
 
@@ -560,6 +564,11 @@ Each release and what changed in it are listed below.
    1.3     6af97d9 both hand-offs laid out again with spare  a fix after the chip's base layers are
                    cells on the 1.1 footprint (section 11);  committed can be made only in metal, which
                    1.0.1 and 1.1 unchanged                   needs unused cells in the block
+   1.4     12dc9c3 coefficient hold, metal-only on both 1.3  the front-end keeps its set while the switch
+                   layouts (section 12)                      schedule is characterized
+   1.5     48c94b0 output stream and strobe mends,           a whole response was followed by 0xEE000000
+                   metal-only on both 1.4 layouts (section   after ``rst_smp_n``, and memory packets waited
+                   13)                                       while ``slot_start`` was high with enable 0
    ======= ======= ========================================= =============================================
 
 Release 1.0.1 changes the views alone. Its layout database equals that of
@@ -899,3 +908,65 @@ those of section 11.4. The skew over all sinks is that of 1.3, 78.1 ps at
 - The change used the groups nearest the command decoder and along the
   enable path. A later metal-only change near the command decoder finds
   fewer spares there, and the XOR2 cells of groups 12 and 13 are taken.
+
+13 Output stream and strobe mends, metal-only (release 1.5)
+============================================================
+
+Release 1.5 mends two faults of release 1.4 on both 1.4 layouts in metal
+alone (specification, section 15). The output stream no longer offers a word
+once the link is in reset, so a whole response is never followed by
+0xEE000000, and a ``slot_start`` while ``CONTROL.enable`` is 0 no longer
+holds memory packets back (interface specification, sections 2 and 8). A
+chip that has taped out the base layers of a 1.4 layout takes the metal
+masks of its 1.5 layout. Sections 1 to 12 hold for it, apart from the timing
+models and this section. The figures come from the layouts of commit
+48c94b0 (run r27).
+
+13.1 Procedure as carried out
+-----------------------------
+
+The steps of section 12.1 were carried out on the 1.4 layouts: the 1.3
+and 1.4 databases are rebuilt and checked against their committed hashes,
+``flow/mend.tcl`` connects the spares, ``flow/metal_route.tcl`` routes the
+touched nets with every other net held, ``flow/metal_final.tcl`` encodes
+that wiring and writes the final views, and the final netlist is proved
+equal to the mended RTL and the 1.4 netlist is proved to differ from it at
+exactly the 13 points of the mends.
+
+13.2 Masks that change
+----------------------
+
+Each change rewires 8 nets: the two new nets, the QN nets of the valid,
+strobe and ``CONTROL[0]`` registers, ``link_rst_mgmt`` and the tie nets of
+the two groups used. The following masks change.
+
+.. table:: Masks of release 1.5
+
+   ========= ======================= ================================================
+   layout    masks that change       reason
+   ========= ======================= ================================================
+   1.125 GHz M1 to M4, V1 to V3      the patch is routed on M2 to M4
+   1.25 GHz  M1 to M5, V1 to V4      the valid and strobe QN nets reach M5 there
+   ========= ======================= ================================================
+
+Every cell, its place and its master, the fill, the clock tree and the
+layers above those listed are unchanged, which the frozen check of each
+sign-off holds against the 1.4 DEF.
+
+13.3 Spares used and still free
+-------------------------------
+
+Each layout uses two spare OR3x1 cells, ``spare_10_12_or3x1`` for the gated
+valid and ``spare_22_12_or3x1`` for the access start, 28.0 and 39.4 um from
+their loads at 1.125 GHz and 29.5 and 37.1 um at 1.25 GHz. With those of
+1.4, 40 spare cells are used at 1.125 GHz and 53 at 1.25 GHz; the rest stay
+tied and open as in 1.3 (spare figure of ``make mend-checks``).
+
+13.4 Timing at the ports
+------------------------
+
+``pkt_out_valid`` now passes an OR3 and the old inverter chain, so its
+clock-to-output time grows. The smallest entry of its table in the
+functional SS model rises from 514 to 624 ps at 1.125 GHz and from 518 to
+640 ps at 1.25 GHz, well inside the 2.0 ns output budget of section 5. No
+clock gains or loses a sink, and the clk_smp figures of section 12.4 hold.

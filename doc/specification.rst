@@ -969,3 +969,100 @@ with the spares used and free and its failing cases, and the slew of every
 net held by case analysis with its failing case. The hold flip-flops are on
 no scan chain (section 9), so a manufacturing test does not load or observe
 them directly.
+
+15 Metal-only mends: output stream and strobe (release 1.5)
+============================================================
+
+Release 1.5 mends two faults of the function of release 1.4 (design review,
+rows 34 and 35) on both 1.4 layouts, in metal alone, since the chip's base
+layers are committed: ``GRADE=mend`` at 888.9 ps (sign-off configuration
+``merbabu_ske_mend``, the limits of the 1.125 GHz block) and
+``GRADE=1g25_mend`` at 800 ps (``merbabu_ske_1g25_mend``, the limits of the
+grade). The register map, the ports and ``ID`` (0x534B4502) are those of
+release 1.4.
+
+15.1 RTL
+--------
+
+The mends stand as two patches on the copy of release 1.4,
+``eco/mend_rtl.patch`` and ``eco/mend_bench.patch``, which make applies to
+copies of their own (``make mend-rtl``, ``make mend-src``). No register is
+added.
+
+.. table:: Changes of the RTL
+
+   ================= ==================================================================
+   unit              change
+   ================= ==================================================================
+   ``ske_packet``    ``pkt_out_valid`` is the valid register (now ``out_valid``) AND
+                     NOT ``link_rst_mgmt``, at the port and in the handshake that
+                     counts the open packet
+   ``ske_sequencer`` ``mem_start`` is held back by ``strobe & cfg_enable`` in place
+                     of ``strobe``
+   ================= ==================================================================
+
+Both packet ports now show a reset from the second rising clk_mgmt edge
+after a reset pin falls, so a word can move at that edge and none at a
+later one (interface specification, section 8). The bench cases
+reset_sweep and strobe_disabled fail on the 1.4 RTL (``make
+mend-case-old``) and pass on the mended RTL.
+
+15.2 Base layers
+----------------
+
+The base layers are those of the 1.4 layouts as released (run r26). Their
+final database, DEF, netlist, parasitics and GDS have committed hashes
+(``runs/release_1.4_metal.sha256``, ``runs/release_1.4_1g25_metal.sha256``),
+written from a build of the 1.4 inputs of commit 3c15d9e whose views equal
+the committed 1.4 views byte for byte. The metal stage checks the rebuilt
+1.4 layout against them before it starts (``make mend-base-check``, ``make
+1g25_mend-base-check``), after the 1.4 stage has checked its 1.3 base.
+
+15.3 Netlist change on spare cells
+----------------------------------
+
+``flow/mend.tcl`` reads the routed 1.4 database and finds every object by
+query, as ``flow/metal.tcl`` does. Each gate takes the nearest free spare of
+its type, the spares that release 1.4 used are not free, and no cell is
+added, removed, moved or resized.
+
+.. table:: Gates of the change
+
+   =================== ==================================================================
+   function            spare cells
+   =================== ==================================================================
+   gated valid         OR3 of the valid register's QN and ``link_rst_mgmt`` (the OR2 of
+                       both clk_mgmt reset synchronizers), or of the QN and both
+                       synchronizers' QN where that OR2 is wired above the patch's
+                       layers, in front of the inverter that makes valid's true value
+   access start        OR3 of the strobe register's QN and ``CONTROL[0]``'s QN at the
+                       strobe input of the ``mem_start`` gate, the one load of the
+                       strobe that reaches ``mem_active`` and not ``busy``
+   =================== ==================================================================
+
+The inverter's own net keeps its wiring and every copy of valid made from
+it, the port buffer's among them, shows the gated value. The valid
+register's next state reads the gated value too, which changes nothing,
+as a link reset clears the register.
+
+15.4 Routing held to the patch
+------------------------------
+
+The patch's nets are routed as in section 14.4, on M2 to M4 at 1.125 GHz.
+At 1.25 GHz the QN nets of the valid and strobe registers, which the change
+must rewire, are wired up to M5, so that layout is routed on M2 to M5. The
+masks that change are M1 to M4 and V1 to V3 at 1.125 GHz, and M1 to M5 and
+V1 to V4 at 1.25 GHz. The frozen check holds the layers above to the 1.4
+DEF.
+
+15.5 Acceptance
+---------------
+
+Release 1.5 is accepted when ``make signoff`` from a clean checkout passes
+the database checks of both 1.3 and both 1.4 layouts and gives SIGNOFF PASS
+for both 1.5 configurations, and the project's own checks pass on both
+layouts (``make mend-checks``, ``make 1g25_mend-checks``), as listed in
+section 14.5, with the 1.4 netlist against the 1.5 netlist differing at
+exactly 13 points: the port ``pkt_out_valid``, the data of
+``u_packet.out_open`` and the data of the eleven registers that
+``mem_start`` loads.

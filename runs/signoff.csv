@@ -47,6 +47,22 @@ merbabu_ske_1g25,setup_slack_ns,0.029193
 merbabu_ske_1g25,synth_cells,71720
 merbabu_ske_1g25,timed_endpoints,72836
 merbabu_ske_1g25,wire_length_um,698303
+merbabu_ske_1g25_mend,bench_coef_latency_cycles,465
+merbabu_ske_1g25_mend,bench_cycles_per_burst,1024
+merbabu_ske_1g25_mend,cell_area_um2,13032.8
+merbabu_ske_1g25_mend,core_area_um2,47220.9
+merbabu_ske_1g25_mend,die_area_um2,49231.1
+merbabu_ske_1g25_mend,die_aspect_ratio,1.97333
+merbabu_ske_1g25_mend,excepted_endpoints,210
+merbabu_ske_1g25_mend,exceptions,15
+merbabu_ske_1g25_mend,hold_slack_ns,0.009046
+merbabu_ske_1g25_mend,max_delays_ns,0.8
+merbabu_ske_1g25_mend,period_ns,0.8
+merbabu_ske_1g25_mend,power_mw,50.1036
+merbabu_ske_1g25_mend,setup_slack_ns,0.02831
+merbabu_ske_1g25_mend,synth_cells,71570
+merbabu_ske_1g25_mend,timed_endpoints,72842
+merbabu_ske_1g25_mend,wire_length_um,704178
 merbabu_ske_1g25_metal,bench_coef_latency_cycles,465
 merbabu_ske_1g25_metal,bench_cycles_per_burst,1024
 merbabu_ske_1g25_metal,cell_area_um2,13032.8
@@ -79,6 +95,22 @@ merbabu_ske_1g25_spare,setup_slack_ns,0.028308
 merbabu_ske_1g25_spare,synth_cells,71720
 merbabu_ske_1g25_spare,timed_endpoints,72836
 merbabu_ske_1g25_spare,wire_length_um,702106
+merbabu_ske_mend,bench_coef_latency_cycles,465
+merbabu_ske_mend,bench_cycles_per_burst,1024
+merbabu_ske_mend,cell_area_um2,12905.8
+merbabu_ske_mend,core_area_um2,47220.9
+merbabu_ske_mend,die_area_um2,49231.1
+merbabu_ske_mend,die_aspect_ratio,1.97333
+merbabu_ske_mend,excepted_endpoints,210
+merbabu_ske_mend,exceptions,15
+merbabu_ske_mend,hold_slack_ns,0.006928
+merbabu_ske_mend,max_delays_ns,0.8889
+merbabu_ske_mend,period_ns,0.8889
+merbabu_ske_mend,power_mw,46.202
+merbabu_ske_mend,setup_slack_ns,0.021777
+merbabu_ske_mend,synth_cells,69667
+merbabu_ske_mend,timed_endpoints,72842
+merbabu_ske_mend,wire_length_um,700108
 merbabu_ske_metal,bench_coef_latency_cycles,465
 merbabu_ske_metal,bench_cycles_per_burst,1024
 merbabu_ske_metal,cell_area_um2,12905.8
