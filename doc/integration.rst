@@ -541,7 +541,10 @@ command gave SIGNOFF PASS for all four layouts with every own check passed
 1.3 layouts (section 12), and from a clean checkout of 12dc9c3 the same
 command gave SIGNOFF PASS for the 1.3 and 1.4 layouts with every own check
 passed (run r26). Release 1.5 mends the output stream and the strobe in
-metal alone on both 1.4 layouts (section 13). Its views are under ``views/``
+metal alone on both 1.4 layouts (section 13), and from a clean checkout of
+9afa01a the same command gave SIGNOFF PASS for both layouts of the mends,
+whose own checks all passed in the same clone (run r28). Its views are
+under ``views/``
 and ``views/1g25/``, and those of earlier releases stand at their release
 commits. Each release and what changed in it are listed below.
 
@@ -566,7 +569,7 @@ commits. Each release and what changed in it are listed below.
                    1.0.1 and 1.1 unchanged                   needs unused cells in the block
    1.4     12dc9c3 coefficient hold, metal-only on both 1.3  the front-end keeps its set while the switch
                    layouts (section 12)                      schedule is characterized
-   1.5     48c94b0 output stream and strobe mends,           a whole response was followed by 0xEE000000
+   1.5     9afa01a output stream and strobe mends,           a whole response was followed by 0xEE000000
                    metal-only on both 1.4 layouts (section   after ``rst_smp_n``, and memory packets waited
                    13)                                       while ``slot_start`` was high with enable 0
    ======= ======= ========================================= =============================================

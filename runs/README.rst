@@ -63,6 +63,8 @@ instances.
    r26 12dc9c3 release 1.4, PASS     85,446       +28.3  0.0   +9.0  0        0     12,968    ``r26_release_14``
    r27 48c94b0 sign-off, PASS        82,961       +21.8  0.0   +6.9  0        0     12,841    ``r27_mend_signoff``
    r27 48c94b0 sign-off, PASS        85,446       +28.3  0.0   +9.0  0        0     12,968    ``r27_mend_signoff``
+   r28 9afa01a release 1.5, PASS     82,961       +21.8  0.0   +6.9  0        0     12,841    ``r28_release_15``
+   r28 9afa01a release 1.5, PASS     85,446       +28.3  0.0   +9.0  0        0     12,968    ``r28_release_15``
    === ======= ===================== ============ ====== ===== ===== ======== ===== ========= =========================
 
 Rows r14 to r18 are the 1.25 GHz grade (``1g25``), timed at 800 ps. Run r14
@@ -82,7 +84,8 @@ which passed. Rows r26 are the clean-checkout release run of 1.4, the
 1.125 GHz metal-only layout first; its two 1.3 layouts, signed off in the
 same run, have the figures of runs r22 and r21. Rows r27 are the
 working-tree sign-offs of the metal-only mends of release 1.5 on the 1.4
-layouts, the 1.125 GHz one first.
+layouts, the 1.125 GHz one first, and rows r28 the clean-checkout release
+run of 1.5 in the same order.
 Rows r19 to r22 are the two layouts with spare cells of release 1.3,
 ``spare`` at 888.9 ps and ``1g25_spare`` at 800 ps. Runs r19 and r20 give
 the layout tool's own figures, except the second ``spare`` row of r20, which
